@@ -92,7 +92,7 @@ module tb_lds_int_alu;
     errors = 0;
 
     // run every op on the corner pairs
-    foreach (op_list[code_index]) begin
+    for (int code_index = 0; code_index < 15; code_index++) begin
       for (int m = 0; m < CORNERS; m++) begin
         for (int d = 0; d < CORNERS; d++) begin
           for (int offset = 0; offset < 4; offset++) begin
@@ -102,6 +102,9 @@ module tb_lds_int_alu;
         end
       end
     end
+    // Wait a step before reading the counts, because the simulator can show them stale right after
+    // the last check resumes.
+    #1;
     $display("corner pairs: %0d checks, %0d errors", checks, errors);
 
     // run every op on random pairs
@@ -118,6 +121,7 @@ module tb_lds_int_alu;
       $display("op %02h: %0d checks so far, %0d errors", op_list[code_index], checks, errors);
     end
 
+    #1;
     if (errors == 0) begin
       $display("integer ALU: PASS (%0d checks)", checks);
     end else begin

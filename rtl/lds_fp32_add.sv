@@ -1,0 +1,284 @@
+// FP32 adder
+
+module lds_fp32_add (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic [31:0] a,
+  input  logic [31:0] b,
+  output logic [31:0] sum
+);
+
+  localparam logic [31:0] QUIET_NAN = 32'h7FC0_0000;
+
+  // unpack the operands
+  logic       sign_a;
+  logic       sign_b;
+  logic [7:0] exponent_a;
+  logic [7:0] exponent_b;
+  logic       hidden_a;
+  logic       hidden_b;
+  logic [7:0] scale_a;
+  logic [7:0] scale_b;
+  logic [23:0] significand_a;
+  logic [23:0] significand_b;
+
+  assign sign_a = a[31];
+  assign sign_b = b[31];
+  assign exponent_a = a[30:23];
+  assign exponent_b = b[30:23];
+  assign hidden_a = |exponent_a;
+  assign hidden_b = |exponent_b;
+  assign significand_a = {hidden_a, a[22:0]};
+  assign significand_b = {hidden_b, b[22:0]};
+
+  // Subnormals take exponent 1, so that both kinds align alike.
+  assign scale_a = {exponent_a[7:1], exponent_a[0] | ~hidden_a};
+  assign scale_b = {exponent_b[7:1], exponent_b[0] | ~hidden_b};
+
+  // classify special operands
+  logic a_nan;
+  logic b_nan;
+  logic a_infinite;
+  logic b_infinite;
+  logic effective_subtract;
+  logic special_nan;
+  logic special_infinite;
+  logic special_sign;
+
+  assign a_nan = (&exponent_a) & (|a[22:0]);
+  assign b_nan = (&exponent_b) & (|b[22:0]);
+  assign a_infinite = (&exponent_a) & ~(|a[22:0]);
+  assign b_infinite = (&exponent_b) & ~(|b[22:0]);
+  assign effective_subtract = sign_a ^ sign_b;
+  assign special_nan = a_nan | b_nan | (a_infinite & b_infinite & effective_subtract);
+  assign special_infinite = a_infinite | b_infinite;
+  assign special_sign = a_infinite ? sign_a : sign_b;
+
+  // compare the exponents
+  logic [8:0] difference_ab;
+  logic [8:0] difference_ba;
+  logic       a_ahead;
+  logic       exponents_equal;
+  logic       a_ahead_by_one;
+  logic       b_ahead_by_one;
+  logic [7:0] shift_amount;
+
+  assign difference_ab = {1'b0, scale_a} - {1'b0, scale_b};
+  assign difference_ba = {1'b0, scale_b} - {1'b0, scale_a};
+  assign a_ahead = ~difference_ab[8];
+  assign exponents_equal = (scale_a == scale_b);
+  assign a_ahead_by_one = (difference_ab == 9'd1);
+  assign b_ahead_by_one = (difference_ba == 9'd1);
+  assign shift_amount = a_ahead ? difference_ab[7:0] : difference_ba[7:0];
+
+  // far path: order by exponent and align
+  logic [23:0] far_significand_big;
+  logic [23:0] far_significand_small;
+  logic [7:0]  exponent_big;
+  logic        far_sign;
+  logic [4:0]  align_shift;
+  logic [54:0] aligned_wide;
+  logic [25:0] far_aligned;
+  logic        far_sticky;
+
+  assign far_significand_big = a_ahead ? significand_a : significand_b;
+  assign far_significand_small = a_ahead ? significand_b : significand_a;
+  assign exponent_big = a_ahead ? scale_a : scale_b;
+  assign far_sign = a_ahead ? sign_a : sign_b;
+
+  // A shift of 31 moves every bit into the sticky field, so larger distances saturate there.
+  assign align_shift = (|shift_amount[7:5]) ? 5'd31 : shift_amount[4:0];
+  assign aligned_wide = {far_significand_small, 31'd0} >> align_shift;
+  assign far_aligned = aligned_wide[54:29];
+  assign far_sticky = |aligned_wide[28:0];
+
+  // near path: subtract for each exponent distance of 0 or 1
+  logic [25:0] near_a_minus_b;
+  logic [24:0] near_b_minus_a;
+  logic [24:0] near_a_ahead;
+  logic [24:0] near_b_ahead;
+  logic        operands_cancel;
+  logic [24:0] near_magnitude;
+  logic        near_sign;
+  logic        use_near;
+
+  assign near_a_minus_b = {1'b0, significand_a, 1'b0} - {1'b0, significand_b, 1'b0};
+  assign near_b_minus_a = {significand_b, 1'b0} - {significand_a, 1'b0};
+  assign near_a_ahead = {significand_a, 1'b0} - {1'b0, significand_b};
+  assign near_b_ahead = {significand_b, 1'b0} - {1'b0, significand_a};
+  assign operands_cancel = (a[30:0] == b[30:0]);
+
+  always_comb begin
+    near_magnitude = near_b_ahead;
+    near_sign = sign_b;
+    if (exponents_equal) begin
+      near_magnitude = near_a_minus_b[25] ? near_b_minus_a : near_a_minus_b[24:0];
+      near_sign = near_a_minus_b[25] ? sign_b : sign_a;
+    end else if (a_ahead_by_one) begin
+      near_magnitude = near_a_ahead;
+      near_sign = sign_a;
+    end
+    if (operands_cancel) begin
+      near_sign = 1'b0;
+    end
+  end
+
+  // Take the near path only when the result needs a left shift, or is exact without rounding.
+  assign use_near = effective_subtract
+                  & (exponents_equal
+                     | (a_ahead_by_one & ~near_a_ahead[24])
+                     | (b_ahead_by_one & ~near_b_ahead[24]));
+
+  // stage register
+  logic        gated_clk;
+  logic [23:0] stage_big;
+  logic [25:0] stage_aligned;
+  logic        stage_sticky;
+  logic [7:0]  stage_exponent;
+  logic        stage_subtract;
+  logic        stage_far_sign;
+  logic [24:0] stage_near_magnitude;
+  logic        stage_near_sign;
+  logic        stage_use_near;
+  logic        stage_nan;
+  logic        stage_infinite;
+  logic        stage_special_sign;
+
+  lds_clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    stage_big <= far_significand_big;
+    stage_aligned <= far_aligned;
+    stage_sticky <= far_sticky;
+    stage_exponent <= exponent_big;
+    stage_subtract <= effective_subtract;
+    stage_far_sign <= far_sign;
+    stage_near_magnitude <= near_magnitude;
+    stage_near_sign <= near_sign;
+    stage_use_near <= use_near;
+    stage_nan <= special_nan;
+    stage_infinite <= special_infinite;
+    stage_special_sign <= special_sign;
+  end
+
+  // far path: add or subtract the aligned significands
+  // Bit 0 of the small operand is the sticky bit, which keeps a subtraction correctly rounded.
+  logic [27:0] far_big;
+  logic [27:0] far_small;
+  logic [27:0] far_sum;
+
+  assign far_big = {1'b0, stage_big, 3'b000};
+  assign far_small = {1'b0, stage_aligned, stage_sticky};
+  assign far_sum = stage_subtract ? (far_big - far_small) : (far_big + far_small);
+
+  // normalize by one bit
+  logic        shift_right;
+  logic        shift_left;
+  logic [23:0] far_significand;
+  logic        far_guard;
+  logic        far_round_sticky;
+
+  assign shift_right = far_sum[27];
+  assign shift_left = ~far_sum[27] & ~far_sum[26] & stage_subtract;
+
+  always_comb begin
+    far_significand = far_sum[26:3];
+    far_guard = far_sum[2];
+    far_round_sticky = |far_sum[1:0];
+    if (shift_right) begin
+      far_significand = far_sum[27:4];
+      far_guard = far_sum[3];
+      far_round_sticky = |far_sum[2:0];
+    end else if (shift_left) begin
+      far_significand = far_sum[25:2];
+      far_guard = far_sum[1];
+      far_round_sticky = far_sum[0];
+    end
+  end
+
+  // round to nearest even
+  logic        round_up;
+  logic [24:0] far_rounded;
+
+  assign round_up = far_guard & (far_round_sticky | far_significand[0]);
+  assign far_rounded = {1'b0, far_significand} + {24'd0, round_up};
+
+  // pack the far result
+  // The biased exponent less one plus the two top rounded bits gives the field, which also covers
+  // a subnormal result and a carry out of rounding.
+  logic [8:0] far_base;
+  logic [8:0] far_field;
+  logic       far_overflow;
+
+  always_comb begin
+    far_base = {1'b0, stage_exponent} - 9'd1;
+    if (shift_right) begin
+      far_base = {1'b0, stage_exponent};
+    end else if (shift_left) begin
+      far_base = {1'b0, stage_exponent} - 9'd2;
+    end
+  end
+
+  assign far_field = far_base + {7'd0, far_rounded[24:23]};
+  assign far_overflow = (far_field >= 9'd255);
+
+  // near path: limit the shift to keep the exponent at 1 or above
+  logic [24:0] stop_mask;
+  logic [7:0]  shift_limit;
+
+  assign shift_limit = stage_exponent - 8'd1;
+
+  always_comb begin
+    stop_mask = 25'd0;
+    if (shift_limit < 8'd25) begin
+      stop_mask[24 - shift_limit[4:0]] = 1'b1;
+    end
+  end
+
+  // count leading zeros
+  logic [24:0] near_search;
+  logic [4:0]  leading_zeros;
+
+  assign near_search = stage_near_magnitude | stop_mask;
+
+  always_comb begin
+    leading_zeros = 5'd25;
+    for (int position = 0; position < 25; position++) begin
+      if (near_search[position]) begin
+        leading_zeros = 5'(24 - position);
+      end
+    end
+  end
+
+  // normalize and pack the near result
+  // Bit 0 is zero whenever the near path is taken.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [24:0] near_normalized;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]  near_field;
+
+  assign near_normalized = stage_near_magnitude << leading_zeros;
+  assign near_field = near_normalized[24] ? (stage_exponent - {3'd0, leading_zeros}) : 8'd0;
+
+  // select the result
+  always_comb begin
+    if (stage_nan) begin
+      sum = QUIET_NAN;
+    end else if (stage_infinite) begin
+      sum = {stage_special_sign, 8'hFF, 23'd0};
+    end else if (stage_use_near) begin
+      sum = {stage_near_sign, near_field, near_normalized[23:1]};
+    end else if (far_overflow) begin
+      sum = {stage_far_sign, 8'hFF, 23'd0};
+    end else begin
+      sum = {stage_far_sign, far_field[7:0], far_rounded[22:0]};
+    end
+  end
+
+endmodule
