@@ -121,7 +121,7 @@ one.
 Lane i of a bus that carries W bits per lane occupies bits ``[W*i +: W]``.
 For example, lane i of ``req_addr`` is ``req_addr[16*i +: 16]`` and lane i of
 ``req_data`` and ``ret_data`` is ``[32*i +: 32]``. Memory is little-endian
-inside a dword, so byte k of a dword is bits ``[8*k +: 8]`` and halfword h is
+inside a dword. Byte k of a dword is bits ``[8*k +: 8]`` and halfword h is
 bits ``[16*h +: 16]``.
 
 Every functional input is captured in a register next to its pin, and every
@@ -375,7 +375,7 @@ drops nothing. A dropped load returns zero, and a dropped store or atomic
 changes nothing.
 
 ``OP_PERMUTE``, ``OP_SWIZZLE``, ``OP_CONFIG``, ``OP_COMPARAND`` and the
-reserved codes skip both the base addition and the limit check, so none of
+reserved codes skip both the base addition and the limit check, and none of
 their lanes is ever dropped.
 
 Pipeline and latency
@@ -624,8 +624,8 @@ comes before every access of the next request.
        return, the initial value plus the data of the lower lanes).
    * - Byte or halfword stores of one request to different parts of one
        dword.
-     - Each is a read-modify-write in lane order, so every written byte is
-       kept.
+     - Each is a read-modify-write in lane order, and every written byte
+       is kept.
    * - Loads, stores and atomics to one dword in different requests.
      - In acceptance order. A request carries one operation for all lanes,
        so different operations meet only across requests.
@@ -698,7 +698,7 @@ Return transfers
 
 Transfers of one request come in pass order, and requests return in
 acceptance order. Every active lane of a memory, permute or swizzle request
-is set in the ``ret_mask`` of exactly one of its transfers, so the union of
+is set in the ``ret_mask`` of exactly one of its transfers. The union of
 the masks equals ``req_mask``. A transfer has an empty ``ret_mask`` only when
 it is the single transfer of a request with nothing to answer. Configuration
 and comparand transfers return nothing.
@@ -708,9 +708,9 @@ Credits
 
 The LDS holds 16 credits after reset. It launches a transfer-bearing pass
 only against a credit, and takes one credit back at every edge at which
-``ret_credit`` is high, so a burst of n cycles returns n credits. The
+``ret_credit`` is high. A burst of n cycles returns n credits. The
 receiver must return exactly one credit for each transfer that it takes and
-never more, so it never holds more than 16 transfers. A credit returned with
+never more. It then holds at most 16 transfers. A credit returned with
 all 16 held is a fault of the receiver and its effect is not defined. While
 no credit is held, passes wait in the scan. Configuration and comparand
 transfers neither wait for nor spend a credit.
@@ -764,7 +764,7 @@ every lane set in ``req_mask``. The other comparands keep their values.
 ``req_slot``, ``req_addr`` and ``req_tag`` are ignored. The transfer takes
 one pass with no grants, returns nothing and uses no credit. An
 ``OP_ATOMIC_CMPSWAP`` lane L compares the dword with comparand L. The
-comparands are not defined after reset, so load them before the first
+comparands are not defined after reset. Load them before the first
 compare-swap.
 
 Permute and swizzle
@@ -788,7 +788,7 @@ An active destination lane is set in ``ret_mask`` and receives lane s's
 ``req_data``, or zero when lane s is inactive. An inactive destination lane
 is not set in ``ret_mask``. The request takes one pass and returns one
 transfer, ignores ``req_slot``, never changes memory and is never held back
-by a hazard. At ``BANKS`` = 16 a pass can carry only 16 source lanes, so the
+by a hazard. At ``BANKS`` = 16 a pass can carry only 16 source lanes. The
 request takes up to two passes, and which destination lanes each transfer
 answers is free.
 
@@ -823,8 +823,8 @@ ignored. Otherwise the slot's arrival count goes up by one, and when it
 reaches the wave count the count returns to 0 and ``bar_release[slot]`` is
 high for exactly one cycle, the cycle after edge 2. The receiver samples the
 release at edge 3. A wave count of 1 releases on every arrival. Only one
-arrival is taken per cycle, so at most one bit of ``bar_release`` is high in
-a cycle.
+arrival is taken per cycle, and at most one bit of ``bar_release`` is high
+in a cycle.
 
 A configuration that writes a wave count (lane 2 set) is applied at edge 1
 after its acceptance, whatever the scan is doing. It also clears the slot's
@@ -839,7 +839,7 @@ where edge c accepts the configuration.
      - Outcome
    * - edge c - 1 or earlier
      - Counted against the old wave count, and releases if it completes
-       the old barrier. The configuration then clears the count, so a
+       the old barrier. The configuration then clears the count. A
        counted arrival that did not release is discarded.
    * - edge c
      - The configuration is applied first, then the arrival is counted
@@ -856,7 +856,7 @@ Reset
 
 ``rst_n`` is synchronous and active low. It is captured in a register at the
 pin, and reaches the partitions through two further register stages. The
-design has one clock, so there is no crossing for the reset to cover.
+design has one clock and no crossing for the reset to cover.
 
 Hold ``rst_n`` low for at least 16 consecutive edges. A shorter reset is
 not supported. ``scan_en`` must be 0 during a functional reset.
@@ -883,7 +883,7 @@ not supported. ``scan_en`` must be 0 during a functional reset.
    * - Comparand register
      - Not defined.
 
-While ``rst_n`` is low, ``req_ready`` is low, so no request is accepted at
+While ``rst_n`` is low, ``req_ready`` is low and no request is accepted at
 any edge where ``rst_n`` is sampled low. ``ret_credit`` and
 ``bar_arrive_valid`` are ignored. ``ret_valid`` and ``bar_release`` may still
 be high in the cycle after the first edge at which ``rst_n`` is sampled low,
