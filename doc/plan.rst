@@ -5,13 +5,13 @@ Taurage-LDS specification
 Taurage-LDS is the local data share and workgroup barrier of one GPU compute
 unit. It holds 64 KB in 32 dword-interleaved banks, each bank built from two
 ``fakeram7_256x32`` macros (64 in all), and serves one 32-lane pass per cycle
-on ASAP7 at 1.01 GHz (0.990 ns). The final revision reaches 1.05 GHz
-(0.952 ns) by timing ECO on the routed databases. What the block does at its
-ports is specified in the LDS interface specification, and the floorplan,
-clocking and power structure below are derived from the data flow. Figures
-marked *estimate* rest on
-assumed cell areas, on the macro's typical-only model or on runs that have
-not happened yet, and runs/ records the measured values as they come in.
+on ASAP7 at 1.01 GHz (0.990 ns). The final revision reaches 1.05 GHz (0.952
+ns) by timing ECO on the routed databases. What the block does at its ports is
+specified in the LDS interface specification, and the floorplan, clocking and
+power structure below are derived from the data flow. Figures marked
+*estimate* rest on assumed cell areas, on the macro's typical-only model or on
+runs that have not happened yet, and runs/ records the measured values as they
+come in.
 
 Hierarchy
 =========
@@ -37,9 +37,10 @@ The design is one top level and one partition master placed eight times.
        comparand register. About 38,000 cells each (estimate).
 
 Partition g holds banks 4g to 4g + 3, and a unit-stride access therefore
-spreads over all eight partitions. The top broadcasts every pass to all partitions and
-sends each one its own four grants. Each partition returns a 32-lane slice
-that is zero outside its own banks, and the top ORs the eight slices.
+spreads over all eight partitions. The top broadcasts every pass to all
+partitions and sends each one its own four grants. Each partition returns a
+32-lane slice that is zero outside its own banks, and the top ORs the eight
+slices.
 
 The SRAM sits behind the wrapper ``lds_sram``, which holds the macro's chip
 enable off while ``scan_en`` is high, and every clock gate is an
@@ -54,14 +55,13 @@ the throughput target stays at 4 bytes per bank per cycle.
 
 The first synthesis counts cells at both levels and sets ``BANKS``. The value
 whose synthesized total, all eight partition copies counted, lies nearer
-330,000 is kept. At 32 banks the estimate is 27,000 + 8 x 38,000 = 331,000.
-At 16 banks the size drops by about 37%, to about 0.63 of the 32-bank count.
-The two totals are equally far from 330,000 when the 32-bank total N meets
-N - 330,000 = 330,000 - 0.63 N, that is at N = 405,000, so ``BANKS`` stays at
-32 unless the first synthesis of the 32-bank design exceeds about 405,000
-cells. runs/ records the counts and the choice. Each level must also stay
-below the 110,000 synthesized cells that one level of sign-off handles on
-this machine.
+330,000 is kept. At 32 banks the estimate is 27,000 + 8 x 38,000 = 331,000. At
+16 banks the size drops by about 37%, to about 0.63 of the 32-bank count. The
+two totals are equally far from 330,000 when the 32-bank total N meets N -
+330,000 = 330,000 - 0.63 N, that is at N = 405,000, so ``BANKS`` stays at 32
+unless the first synthesis of the 32-bank design exceeds about 405,000 cells.
+runs/ records the counts and the choice. Each level must also stay below the
+110,000 synthesized cells that one level of sign-off handles on this machine.
 
 Floorplan
 =========
@@ -108,10 +108,10 @@ channels between partitions and carry no pins.
 
 Pins on a horizontal edge use the vertical layers M3 (pitch 36 nm) and M5
 (pitch 48 nm). With a pin on every third track of each, a 150 um edge offers
-150 / 0.108 + 150 / 0.144 = 1,388 + 1,041 = 2,429 sites. The north edge
-uses 67% of them and the south edge 42%. That sets the partition width at
-150 um. A narrower partition would need pins on every second track, which
-leaves the router no room to step between them.
+150 / 0.108 + 150 / 0.144 = 1,388 + 1,041 = 2,429 sites. The north edge uses
+67% of them and the south edge 42%. That sets the partition width at 150 um. A
+narrower partition would need pins on every second track, which leaves the
+router no room to step between them.
 
 The height follows from the area at the 56% starting utilization, taken as
 standard cells and macros over the core.
@@ -137,32 +137,33 @@ standard cells and macros over the core.
    * - Height at 150 um width
      - 94.8 um
 
-The partition outline is therefore 150 x 95 um. The cell area is an
-estimate. When the first synthesis figure replaces it, recompute the height
-at 56% and keep the width, which the pins set.
+The partition core is therefore 150 x 95 um, and a 1.08 um margin on every
+side (four rows) makes the outline 152.2 x 97.2 um. The cell area is an
+estimate. When the first synthesis figure replaces it, recompute the height at
+56% and keep the width, which the pins set.
 
 The eight macros form one band across the middle of the partition, as four
-bank pairs on a pitch of 37.5 um. The macro's pins lie on its west edge on
-M4. The left macro of a pair is placed in ``MY`` and the right one in
-``R0``, and both pin edges face a shared channel about 16.8 um wide (37.5 um
-less two macros of 8.36 um and two 2 um halos). That channel holds the bank's
-read and write muxes, its integer ALU, FP32 adder and forwarding register.
-The lane-to-bank slice and the capture registers lie north of the band, and
-the bank-to-lane slice and slice registers south of it. Macros stay in
-``R0`` or ``MY``. Because the macro blocks M1 to M4 over its whole area, wires
-cross the band on M5 and M6.
+bank pairs on a pitch of 37.5 um. The macro's pins lie on its west edge on M4.
+The left macro of a pair is placed in ``MY`` and the right one in ``R0``, and
+both pin edges face a shared channel about 18.6 um wide (37.5 um less two
+macros of 8.36 um and two 1.08 um halos). That channel holds the bank's read
+and write muxes, its integer ALU, FP32 adder and forwarding register. The
+lane-to-bank slice and the capture registers lie north of the band, and the
+bank-to-lane slice and slice registers south of it. Macros stay in ``R0`` or
+``MY``. Because the macro blocks M1 to M4 over its whole area, wires cross the
+band on M5 and M6.
 
 Top
 ---
 
-The top is a 2:1 rectangle of 700 x 350 um with every port and ``clk`` on
-the west edge. A strip 60 um wide along that edge holds the port registers,
-the front end, the conflict scan, the barrier, the credit counter and the
-final return merge. East of it the eight partitions stand in two rows of
-four, with 12 um channels between neighbours in a row. The south row is
-placed in ``R0`` and the north row in ``MX``, so that both rows turn their
-``pass_`` edge to a spine between them and their ``slice_`` edge to a return
-channel along the die edge.
+The top is a 2:1 rectangle of 700 x 350 um with every port and ``clk`` on the
+west edge. A strip 60 um wide along that edge holds the port registers, the
+front end, the conflict scan, the barrier, the credit counter and the final
+return merge. East of it the eight partitions stand in two rows of four, with
+10 um channels between neighbours in a row, inside the 12 um allowed. The
+south row is placed in ``R0`` and the north row in ``MX``, so that both rows
+turn their ``pass_`` edge to a spine between them and their ``slice_`` edge to
+a return channel along the die edge.
 
 .. list-table:: Top outline
    :header-rows: 1
@@ -172,30 +173,29 @@ channel along the die edge.
      - Size
    * - Strip
      - 60 um
-   * - Four partitions and three 12 um channels
-     - 4 x 150 + 3 x 12 = 636 um
+   * - Four partitions and three 10 um channels
+     - 4 x 152.2 + 3 x 10 = 638.8 um
    * - East margin
-     - 4 um
+     - 1.2 um
    * - Width
      - 700 um
    * - Two partition rows
-     - 2 x 95 = 190 um
+     - 2 x 97.2 = 194.4 um
    * - Spine
      - 70 um
    * - Two return channels
      - 2 x 40 = 80 um
    * - Margin at the north and south edges
-     - 2 x 5 um
+     - 2 x 2.8 um
    * - Height
      - 350 um
 
 The spine and the return channels run east to west. Their buses use the
 horizontal layers M2 (pitch 36 nm), M4 (48 nm) and M6 (64 nm). M4 and M6 are
 the bus layers. They are taken at 70% of their tracks, which leaves room for
-the M6 supply straps and for vias down to repeaters. M2 is used only for
-short segments between repeaters, at 30% of its tracks, because the cells'
-rails and pin access take the rest. The drops to the partition pins use M3
-and M5.
+the M6 supply straps and for vias down to repeaters. M2 is used only for short
+segments between repeaters, at 30% of its tracks, because the cells' rails and
+pin access take the rest. The drops to the partition pins use M3 and M5.
 
 .. list-table:: Spine and return channel heights
    :header-rows: 1
@@ -236,12 +236,11 @@ and M5.
 The spine keeps 9 um above its wires for the clock trunk on M6 and for the
 branches that leave it at each partition. The return channel gives up M2
 because its rows are filled by the OR cells of the merge, four per bit, and
-their repeaters. The two rows' returns meet at mid-height of the strip,
-where the final OR and the merge registers stand. They reach it through a
-vertical band on M5 and M7 about 40 um wide (1,024 wires at 25.5 tracks per
-um on those layers), which is kept free of other wires. Cells may stand under
-it. The worst return path then runs about 840 um, and the broadcast about
-650 um.
+their repeaters. The two rows' returns meet at mid-height of the strip, where
+the final OR and the merge registers stand. They reach it through a vertical
+band on M5 and M7 about 40 um wide (1,024 wires at 25.5 tracks per um on those
+layers), which is kept free of other wires. Cells may stand under it. The
+worst return path then runs about 840 um, and the broadcast about 650 um.
 
 Placement adds repeaters and the merge's OR cells to the top. At about one
 repeater per 120 um on each broadcast branch and the return, that is of the
@@ -251,8 +250,8 @@ records the placed figure.
 Ports on the west edge
 ----------------------
 
-The west edge carries 3,015 pins: ``req_`` 1,588, ``ret_`` 1,067, ``bar_``
-21, ``clk`` and ``rst_n`` 2, and ``scan_`` 337. A vertical edge uses the
+The west edge carries 3,015 pins: ``req_`` 1,588, ``ret_`` 1,067, ``bar_`` 21,
+``clk`` and ``rst_n`` 2, and ``scan_`` 337. A vertical edge uses the
 horizontal layers M4 and M6. With a pin on every third track, the 350 um edge
 offers 350 / 0.144 + 350 / 0.192 = 2,430 + 1,822 = 4,252 sites, of which the
 pins use 71%. ``rst_n`` and ``req_ready`` are placed side by side, because
@@ -283,17 +282,17 @@ register file.
    * - Reserve under the 650 ps limit
      - 50 ps
 
-The top tree runs a trunk from the west edge along the spine, with taps to
-the partition clock pins and to the strip. The top's own registers are
-balanced to the partitions' registers, not to the partition clock pins,
-because every cross-level path runs between a top register and a partition
-register and could not absorb 250 ps of skew. Both trees use LVT buffers.
+The top tree runs a trunk from the west edge along the spine, with taps to the
+partition clock pins and to the strip. The top's own registers are balanced to
+the partitions' registers, not to the partition clock pins, because every
+cross-level path runs between a top register and a partition register and
+could not absorb 250 ps of skew. Both trees use LVT buffers.
 
 Only about the first 50 ps of the tree, from the pin to the first split, is
 shared by a top register and a partition register. With 5% derate on the
 remaining 550 ps of each branch, the launch clock can be late and the capture
-clock early by 27.5 ps each. Every cross-level budget therefore carries
-55 ps for unshared-branch derate.
+clock early by 27.5 ps each. Every cross-level budget therefore carries 55 ps
+for unshared-branch derate.
 
 Registers with an enable take their clock through ``lds_clock_gate``, in the
 module that owns them, with ``scan_en`` as the gate's test enable. Small
@@ -302,24 +301,24 @@ control registers may use a plain enable.
 Timing budgets
 ==============
 
-The slow corner is SS at 0.63 V and 100 C, and hold is also timed at FF.
-Setup uncertainty is 3% of the period (29.7 ps, and 28.6 ps at 0.952 ns) and
-hold uncertainty 8 ps, with 5% OCV. Because the macro has a typical view
-only, its delays take a 10% derate, which makes its clock-to-output 240 ps (218 ps in
+The slow corner is SS at 0.63 V and 100 C, and hold is also timed at FF. Setup
+uncertainty is 3% of the period (29.7 ps, and 28.6 ps at 0.952 ns) and hold
+uncertainty 8 ps, with 5% OCV. Because the macro has a typical view only, its
+delays take a 10% derate, which makes its clock-to-output 240 ps (218 ps in
 the view) and its setup 55 ps. Every budget below that includes the macro is
-an estimate. The register figures (about 50 ps clock-to-output and 30 ps
-setup at the slow corner) are estimates too.
+an estimate. The register figures (about 50 ps clock-to-output and 30 ps setup
+at the slow corner) are estimates too.
 
 Cross-level ports
 -----------------
 
 A pass is launched by a top register at edge 2 and captured by a partition
-register at the spine edge at edge 3. The top gets 70% of the period from
-its launch register to the ``pass_`` pin, for the broadcast across about
-650 um of spine. A slice leaves a partition register at edge 5 and is
-captured by a top merge register at edge 6. The partition gets 25% of the
-period from its slice register to the ``slice_`` pin, and the top 75% for the
-return channel of up to 840 um.
+register at the spine edge at edge 3. The top gets 70% of the period from its
+launch register to the ``pass_`` pin, for the broadcast across about 650 um of
+spine. A slice leaves a partition register at edge 5 and is captured by a top
+merge register at edge 6. The partition gets 25% of the period from its slice
+register to the ``slice_`` pin, and the top 75% for the return channel of up
+to 840 um.
 
 .. list-table:: Cross-level budgets
    :header-rows: 1
@@ -348,38 +347,38 @@ return channel of up to 840 um.
      - 600 ps
 
 The partition's constraints therefore set an input delay of 0.693 ns on
-``pass_``, ``grant_``, ``group_id`` and ``rst_n`` (0.70 x 0.990) and an
-output delay of 0.742 ns on ``slice_data`` (0.75 x 0.990). At 0.952 ns they
-become 0.666 ns and 0.714 ns. The flat timing across both levels checks the
-sum with the real clock arrivals.
+``pass_``, ``grant_``, ``group_id`` and ``rst_n`` (0.70 x 0.990) and an output
+delay of 0.742 ns on ``slice_data`` (0.75 x 0.990). At 0.952 ns they become
+0.666 ns and 0.714 ns. The flat timing across both levels checks the sum with
+the real clock arrivals.
 
 Conflict scan loop
 ------------------
 
-The loop from the pending mask through the grants and back to the mask
-cannot be pipelined and must close in one cycle. The period leaves 990 - 50
-- 30 - 29.7 = 880 ps of logic, and 843 ps at 0.952 ns. At about 38 ps per
-LVT cell level with local wiring at the slow corner (estimate), that is 23
-levels, or 22 at 0.952 ns. The loop compares no addresses. Lane-pair
-matrices (same bank, same macro, same dword, and the hazard pairs) are
-registered at edge 1, within the request and against the request ahead, and
-the loop only ANDs and ORs this cycle's grants with them and with registered
-blocked bits. That keeps it near 19 levels, leaving three or four levels for
-the fanout of the grants across 32 banks. A loop that compared rows inside
-the cycle would need about 29 levels, which misses by about 220 ps.
+The loop from the pending mask through the grants and back to the mask cannot
+be pipelined and must close in one cycle. The period leaves 990 - 50 - 30 -
+29.7 = 880 ps of logic, and 843 ps at 0.952 ns. At about 38 ps per LVT cell
+level with local wiring at the slow corner (estimate), that is 23 levels, or
+22 at 0.952 ns. The loop compares no addresses. Lane-pair matrices (same bank,
+same macro, same dword, and the hazard pairs) are registered at edge 1, within
+the request and against the request ahead, and the loop only ANDs and ORs this
+cycle's grants with them and with registered blocked bits. That keeps it near
+19 levels, leaving three or four levels for the fanout of the grants across 32
+banks. A loop that compared rows inside the cycle would need about 29 levels,
+which misses by about 220 ps.
 
 Read-modify-write and FP32 add
 ------------------------------
 
 An integer read-modify-write reads the macro at edge 4 and writes it at
-edge 5. After the macro's 240 ps, a 40 ps forwarding mux, 120 ps for the
-write mux and wire, 55 ps of macro setup and the uncertainty, the ALU keeps
-990 - 240 - 40 - 120 - 55 - 29.7 = 505 ps (468 ps at 0.952 ns). The integer
-ALU uses a parallel-prefix adder to fit.
+edge 5. After the macro's 240 ps, a 40 ps forwarding mux, 120 ps for the write mux
+and wire, 55 ps of macro setup and the uncertainty, the ALU keeps 990 - 240 -
+40 - 120 - 55 - 29.7 = 505 ps (468 ps at 0.952 ns). The integer ALU uses a
+parallel-prefix adder to fit.
 
 The FP32 adder has two stages and accepts one operation per cycle. Stage 1
-runs from the read data to the stage register at edge 5, and stage 2 from
-the stage register to the macro's write data at edge 6.
+runs from the read data to the stage register at edge 5, and stage 2 from the
+stage register to the macro's write data at edge 6.
 
 .. list-table:: FP32 adder stages
    :header-rows: 1
@@ -401,21 +400,21 @@ the stage register to the macro's write data at edge 6.
      - 1,312 ps
 
 A single-path adder, with alignment shift, 24-bit add, leading-zero count,
-normalization shift and rounding in series, needs about 1.45 ns (estimate)
-and does not fit. The adder is therefore dual-path. The far path (exponents
-more than one apart) aligns and adds in stage 1 and needs at most a one-bit
-normalization. The near path adds without alignment and normalizes in
-stage 2. Each path then holds one full-width shift, not two. Rounding,
-special values and the write mux end stage 2. The partition's synthesis run
-in runs/ records the stage slacks.
+normalization shift and rounding in series, needs about 1.45 ns (estimate) and
+does not fit. The adder is therefore dual-path. The far path (exponents more
+than one apart) aligns and adds in stage 1 and needs at most a one-bit
+normalization. The near path adds without alignment and normalizes in stage 2.
+Each path then holds one full-width shift, not two. Rounding, special values
+and the write mux end stage 2. The partition's synthesis run in runs/ records
+the stage slacks.
 
 Port budgets
 ------------
 
-The external budgets are the same in picoseconds in both revisions: 430 ps
-for ``req_``, 475 ps for ``ret_`` and 380 ps for ``bar_``, ``rst_n`` and the
-other functional ports. The chip integration notes give them as external
-delays. At 1.05 GHz the internal share of each port path shrinks by 38 ps.
+The external budgets are the same in picoseconds in both revisions: 430 ps for
+``req_``, 475 ps for ``ret_`` and 380 ps for ``bar_``, ``rst_n`` and the other
+functional ports. The chip integration notes give them as external delays. At
+1.05 GHz the internal share of each port path shrinks by 38 ps.
 
 Power
 =====
@@ -423,8 +422,7 @@ Power
 The static IR-drop limit of 2.5% of 0.63 V (15.75 mV) per rail is shared
 between the levels, because their drops add. The top takes 1.5% (9.45 mV),
 from its feed points to the partition supply pins and to its own cells, and
-each partition 1.0% (6.3 mV), from its M6 supply pins to its cells and
-macros.
+each partition 1.0% (6.3 mV), from its M6 supply pins to its cells and macros.
 
 .. list-table:: Power estimate
    :header-rows: 1
@@ -442,32 +440,31 @@ macros.
      - 322 mW, 0.51 A
 
 The partitions have the highest density. One partition draws 24 mW for its
-macros and about 10 mW for its logic over 14,250 um\ :sup:`2`, that is
-J = 0.034 / 0.63 / 14,250 = 3.79 uA/um\ :sup:`2`. The power figure from the
+macros and about 10 mW for its logic over 14,250 um\ :sup:`2`, that is J =
+0.034 / 0.63 / 14,250 = 3.79 uA/um\ :sup:`2`. The power figure from the
 workload activity replaces these estimates.
 
 The partition grid uses M1 and M2 rails, M5 and M6 straps and its supply pins
 on M6. The macros connect through their M4 supply stripes to the M5 straps.
 The top adds vertical M7 straps over the whole die, joined to the partitions'
-M6 pins at every crossing. Each rail's M7 straps cover 12.5% of the die
-width. With the kit's 12.53 ohm/um for a 32 nm M7 wire (0.40 ohm per
-square), that gives R = 0.40 / 0.125 = 3.2 ohm per square along the straps.
+M6 pins at every crossing. Each rail's M7 straps cover 12.5% of the die width.
+With the kit's 12.53 ohm/um for a 32 nm M7 wire (0.40 ohm per square), that
+gives R = 0.40 / 0.125 = 3.2 ohm per square along the straps.
 
 The chip's grid reaches M7 in rows of feed points, one point on every VDD and
-VSS strap in each row. Between two rows a pitch p apart, a strap under
-uniform load drops J R p\ :sup:`2` / 8 at its middle. Giving two thirds of
-the top's 9.45 mV to this run (6.3 mV) and the rest to the vias and the
-lower straps:
+VSS strap in each row. Between two rows a pitch p apart, a strap under uniform
+load drops J R p\ :sup:`2` / 8 at its middle. Giving two thirds of the top's
+9.45 mV to this run (6.3 mV) and the rest to the vias and the lower straps:
 
 ::
 
    p = sqrt(8 x 6.3 mV / (3.79 uA/um2 x 3.2 ohm)) = 64 um
 
-The feed rows are therefore placed 60 um apart, with the outermost row at
-most 30 um from the north and south edges (six rows, at y = 25, 85, 145,
-205, 265 and 325 um). That gives 5.5 mV in the M7 run (estimate). The top's
-supply pins are M7 shapes at these points. If the top grid script changes
-the M7 coverage, the pitch scales with its square root.
+The feed rows are therefore placed 60 um apart, with the outermost row at most
+30 um from the north and south edges (six rows, at y = 25, 85, 145, 205, 265
+and 325 um). That gives 5.5 mV in the M7 run (estimate). The top's supply pins
+are M7 shapes at these points. If the top grid script changes the M7 coverage,
+the pitch scales with its square root.
 
 Reset
 =====
@@ -503,15 +500,14 @@ has one clock and no reset covers a crossing between clocks.
 Test
 ====
 
-Every flop is a scan flop (``SDFH``), in chains of at most 400 flops that
-stay within their own level. Each partition has 16 chains and the top 40,
-which ``lds_pkg`` sets, and all 168 reach top ports (``scan_in`` and
-``scan_out`` bits 39 to 0 for the top, and 40 + 16g to 55 + 16g for
-partition g). A partition holds about 4,100 flops (estimate) against 6,400
-places in its chains, and the top about 13,000 (estimate) against 16,000.
-The flow swaps the flops after the floorplan and stitches each chain by
-location after a first global placement. ``scan_en`` gets its own buffer
-tree.
+Every flop is a scan flop (``SDFH``), in chains of at most 400 flops that stay
+within their own level. Each partition has 16 chains and the top 40, which
+``lds_pkg`` sets, and all 168 reach top ports (``scan_in`` and ``scan_out``
+bits 39 to 0 for the top, and 40 + 16g to 55 + 16g for partition g). A
+partition holds about 4,100 flops (estimate) against 6,400 places in its
+chains, and the top about 13,000 (estimate) against 16,000. The flow swaps the
+flops after the floorplan and stitches each chain by location after a first
+global placement. ``scan_en`` gets its own buffer tree.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -534,17 +530,17 @@ Cells and layers
 
 LVT is the base cell type and is not limited. SLVT is allowed on at most 32%
 of the cells of each level. The base revision uses SLVT only where a path
-cannot close in LVT and keeps well under the limit, to leave Vt swaps for
-the ECO. runs/ records each level's share. The partition routes on M1 to M6,
-with signal pins on M3 and M5 and supply pins on M6. The top routes on M1 to
-M7, with port pins on M4 and M6 and supply pins on M7.
+cannot close in LVT and keeps well under the limit, to leave Vt swaps for the
+ECO. runs/ records each level's share. The partition routes on M1 to M6, with
+signal pins on M3 and M5 and supply pins on M6. The top routes on M1 to M7,
+with port pins on M4 and M6 and supply pins on M7.
 
 ECO for 1.05 GHz
 ================
 
-After netlist freeze and base sign-off the target rises to 1.05 GHz
-(0.952 ns). The first stepping ships at 1.01 GHz, and you keep both
-revisions. The ECO works in timing rounds on the routed databases.
+After netlist freeze and base sign-off the target rises to 1.05 GHz (0.952
+ns). The first stepping ships at 1.01 GHz, and you keep both revisions. The
+ECO works in timing rounds on the routed databases.
 
 * Function, floorplan, macros, pins and clock trees are frozen.
 * Sizing, Vt swaps, data-net buffering and cell moves are allowed, on at most
@@ -555,19 +551,19 @@ revisions. The ECO works in timing rounds on the routed databases.
   routed database, with any RTL or test change as a patch in eco/, and has
   its own sign-off configuration with the same limits and a frozen table.
 
-Insertion delay and the SLVT share must still hold after the ECO. runs/
-keeps each round's WNS, TNS and the count of changed instances per level.
+Insertion delay and the SLVT share must still hold after the ECO. runs/ keeps
+each round's WNS, TNS and the count of changed instances per level.
 
 Verification
 ============
 
 The specification and the Python reference model come before the RTL. The
 reference model gives every return transfer and memory effect from the pass
-rules without hazard timing. The scan's replay, return and credit protocol
-and the bank pipeline with its hazard state are model-checked (``make
-model``) at the smallest size at which requests collide: two lanes, two
-credits and one bank of two macros with two rows each. These models leave out
-the other lanes, the full credit count, the slot table and the barrier.
+rules without hazard timing. The scan's replay, return and credit protocol and
+the bank pipeline with its hazard state are model-checked (``make model``) at
+the smallest size at which requests collide: two lanes, two credits and one
+bank of two macros with two rows each. These models leave out the other lanes,
+the full credit count, the slot table and the barrier.
 
 The self-checking top-level testbench is written from the specification.
 
