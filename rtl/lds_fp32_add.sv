@@ -55,80 +55,44 @@ module lds_fp32_add (
   assign special_infinite = a_infinite | b_infinite;
   assign special_sign = a_infinite ? sign_a : sign_b;
 
-  // compare the exponents
+  // compare the exponents and the magnitudes
   logic [8:0] difference_ab;
-  logic [8:0] difference_ba;
-  logic       a_ahead;
-  logic       exponents_equal;
-  logic       a_ahead_by_one;
-  logic       b_ahead_by_one;
+  logic [7:0] difference_ba;
   logic [7:0] shift_amount;
+  logic       a_larger;
+  logic       operands_cancel;
+  logic       near_candidate;
 
   assign difference_ab = {1'b0, scale_a} - {1'b0, scale_b};
-  assign difference_ba = {1'b0, scale_b} - {1'b0, scale_a};
-  assign a_ahead = ~difference_ab[8];
-  assign exponents_equal = (scale_a == scale_b);
-  assign a_ahead_by_one = (difference_ab == 9'd1);
-  assign b_ahead_by_one = (difference_ba == 9'd1);
-  assign shift_amount = a_ahead ? difference_ab[7:0] : difference_ba[7:0];
+  assign difference_ba = scale_b - scale_a;
+  assign shift_amount = difference_ab[8] ? difference_ba : difference_ab[7:0];
+  assign a_larger = (a[30:0] >= b[30:0]);
+  assign operands_cancel = (a[30:0] == b[30:0]);
+  assign near_candidate = effective_subtract & (shift_amount[7:1] == 7'd0);
 
-  // far path: order by exponent and align
-  logic [23:0] far_significand_big;
-  logic [23:0] far_significand_small;
+  // order by magnitude and align the smaller operand
+  // Ordering by magnitude rather than by exponent keeps the stage 2 difference positive.
+  logic [23:0] significand_big;
+  logic [23:0] significand_small;
   logic [7:0]  exponent_big;
-  logic        far_sign;
+  logic        result_sign;
   logic [4:0]  align_shift;
   logic [54:0] aligned_wide;
-  logic [25:0] far_aligned;
-  logic        far_sticky;
+  logic [25:0] aligned;
+  logic        sticky;
 
-  assign far_significand_big = a_ahead ? significand_a : significand_b;
-  assign far_significand_small = a_ahead ? significand_b : significand_a;
-  assign exponent_big = a_ahead ? scale_a : scale_b;
-  assign far_sign = a_ahead ? sign_a : sign_b;
+  assign significand_big = a_larger ? significand_a : significand_b;
+  assign significand_small = a_larger ? significand_b : significand_a;
+  assign exponent_big = a_larger ? scale_a : scale_b;
+
+  // An exact cancellation gives +0 in round to nearest.
+  assign result_sign = (a_larger ? sign_a : sign_b) & ~(operands_cancel & effective_subtract);
 
   // A shift of 31 moves every bit into the sticky field, so larger distances saturate there.
   assign align_shift = (|shift_amount[7:5]) ? 5'd31 : shift_amount[4:0];
-  assign aligned_wide = {far_significand_small, 31'd0} >> align_shift;
-  assign far_aligned = aligned_wide[54:29];
-  assign far_sticky = |aligned_wide[28:0];
-
-  // near path: subtract for each exponent distance of 0 or 1
-  logic [25:0] near_a_minus_b;
-  logic [24:0] near_b_minus_a;
-  logic [24:0] near_a_ahead;
-  logic [24:0] near_b_ahead;
-  logic        operands_cancel;
-  logic [24:0] near_magnitude;
-  logic        near_sign;
-  logic        use_near;
-
-  assign near_a_minus_b = {1'b0, significand_a, 1'b0} - {1'b0, significand_b, 1'b0};
-  assign near_b_minus_a = {significand_b, 1'b0} - {significand_a, 1'b0};
-  assign near_a_ahead = {significand_a, 1'b0} - {1'b0, significand_b};
-  assign near_b_ahead = {significand_b, 1'b0} - {1'b0, significand_a};
-  assign operands_cancel = (a[30:0] == b[30:0]);
-
-  always_comb begin
-    near_magnitude = near_b_ahead;
-    near_sign = sign_b;
-    if (exponents_equal) begin
-      near_magnitude = near_a_minus_b[25] ? near_b_minus_a : near_a_minus_b[24:0];
-      near_sign = near_a_minus_b[25] ? sign_b : sign_a;
-    end else if (a_ahead_by_one) begin
-      near_magnitude = near_a_ahead;
-      near_sign = sign_a;
-    end
-    if (operands_cancel) begin
-      near_sign = 1'b0;
-    end
-  end
-
-  // Take the near path only when the result needs a left shift, or is exact without rounding.
-  assign use_near = effective_subtract
-                  & (exponents_equal
-                     | (a_ahead_by_one & ~near_a_ahead[24])
-                     | (b_ahead_by_one & ~near_b_ahead[24]));
+  assign aligned_wide = {significand_small, 31'd0} >> align_shift;
+  assign aligned = aligned_wide[54:29];
+  assign sticky = |aligned_wide[28:0];
 
   // stage register
   logic        gated_clk;
@@ -137,10 +101,8 @@ module lds_fp32_add (
   logic        stage_sticky;
   logic [7:0]  stage_exponent;
   logic        stage_subtract;
-  logic        stage_far_sign;
-  logic [24:0] stage_near_magnitude;
-  logic        stage_near_sign;
-  logic        stage_use_near;
+  logic        stage_sign;
+  logic        stage_near_candidate;
   logic        stage_nan;
   logic        stage_infinite;
   logic        stage_special_sign;
@@ -153,15 +115,13 @@ module lds_fp32_add (
   );
 
   always_ff @(posedge gated_clk) begin
-    stage_big <= far_significand_big;
-    stage_aligned <= far_aligned;
-    stage_sticky <= far_sticky;
+    stage_big <= significand_big;
+    stage_aligned <= aligned;
+    stage_sticky <= sticky;
     stage_exponent <= exponent_big;
     stage_subtract <= effective_subtract;
-    stage_far_sign <= far_sign;
-    stage_near_magnitude <= near_magnitude;
-    stage_near_sign <= near_sign;
-    stage_use_near <= use_near;
+    stage_sign <= result_sign;
+    stage_near_candidate <= near_candidate;
     stage_nan <= special_nan;
     stage_infinite <= special_infinite;
     stage_special_sign <= special_sign;
@@ -228,7 +188,34 @@ module lds_fp32_add (
   assign far_field = far_base + {7'd0, far_rounded[24:23]};
   assign far_overflow = (far_field >= 9'd255);
 
-  // near path: limit the shift to keep the exponent at 1 or above
+  // near path: anticipate the leading one of the difference
+  // Both operands are the far path's, because for distances of 0 and 1 no bit has left the aligned
+  // field. The highest marked position is the leading one of the difference or one above it.
+  logic [24:0] near_big;
+  logic [24:0] near_small;
+  logic [24:0] bits_equal;
+  logic [24:0] bits_greater;
+  logic [24:0] bits_smaller;
+  logic [24:0] leading_marks;
+
+  assign near_big = {stage_big, 1'b0};
+  assign near_small = stage_aligned[25:1];
+  assign bits_equal = ~(near_big ^ near_small);
+  assign bits_greater = near_big & ~near_small;
+  assign bits_smaller = ~near_big & near_small;
+
+  always_comb begin
+    for (int position = 0; position < 25; position++) begin
+      logic equal_above;
+      logic smaller_below;
+      equal_above = (position == 24) ? 1'b1 : bits_equal[(position + 1) % 25];
+      smaller_below = (position == 0) ? 1'b0 : bits_smaller[(position + 24) % 25];
+      leading_marks[position] = ~smaller_below
+                              & ((equal_above & bits_greater[position]) | (~equal_above & bits_smaller[position]));
+    end
+  end
+
+  // limit the shift to keep the exponent at 1 or above
   logic [24:0] stop_mask;
   logic [7:0]  shift_limit;
 
@@ -241,11 +228,12 @@ module lds_fp32_add (
     end
   end
 
-  // count leading zeros
+  // count the anticipated leading zeros
   logic [24:0] near_search;
   logic [4:0]  leading_zeros;
+  logic        below_limit;
 
-  assign near_search = stage_near_magnitude | stop_mask;
+  assign near_search = leading_marks | stop_mask;
 
   always_comb begin
     leading_zeros = 5'd25;
@@ -256,15 +244,34 @@ module lds_fp32_add (
     end
   end
 
-  // normalize and pack the near result
+  assign below_limit = ({3'd0, leading_zeros} < shift_limit);
+
+  // normalize, then correct a one-bit miss of the anticipation
+  logic [24:0] near_difference;
+  logic [24:0] near_shifted;
+  logic        near_correct;
   // Bit 0 is zero whenever the near path is taken.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [24:0] near_normalized;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]  near_field;
+  logic        use_near;
 
-  assign near_normalized = stage_near_magnitude << leading_zeros;
-  assign near_field = near_normalized[24] ? (stage_exponent - {3'd0, leading_zeros}) : 8'd0;
+  assign near_difference = far_sum[26:2];
+  assign near_shifted = near_difference << leading_zeros;
+  assign near_correct = ~near_shifted[24] & below_limit;
+  assign near_normalized = near_correct ? {near_shifted[23:0], 1'b0} : near_shifted;
+
+  always_comb begin
+    near_field = 8'd0;
+    if (near_normalized[24]) begin
+      near_field = near_correct ? (stage_exponent - {3'd0, leading_zeros} - 8'd1)
+                                : (stage_exponent - {3'd0, leading_zeros});
+    end
+  end
+
+  // Without cancellation the far path is exact for these distances as well.
+  assign use_near = stage_near_candidate & ~far_sum[26];
 
   // select the result
   always_comb begin
@@ -272,12 +279,12 @@ module lds_fp32_add (
       sum = QUIET_NAN;
     end else if (stage_infinite) begin
       sum = {stage_special_sign, 8'hFF, 23'd0};
-    end else if (stage_use_near) begin
-      sum = {stage_near_sign, near_field, near_normalized[23:1]};
+    end else if (use_near) begin
+      sum = {stage_sign, near_field, near_normalized[23:1]};
     end else if (far_overflow) begin
-      sum = {stage_far_sign, 8'hFF, 23'd0};
+      sum = {stage_sign, 8'hFF, 23'd0};
     end else begin
-      sum = {stage_far_sign, far_field[7:0], far_rounded[22:0]};
+      sum = {stage_sign, far_field[7:0], far_rounded[22:0]};
     end
   end
 

@@ -18,7 +18,6 @@ module lds_int_alu
   localparam int PREFIX_LEVELS = 5;
 
   logic [4:0] base_op;
-  logic       subtract;
   logic       select_sum;
   logic       select_and;
   logic       select_or;
@@ -37,7 +36,6 @@ module lds_int_alu
   assign base_op = op[4:0];
 
   always_comb begin
-    subtract = 1'b0;
     select_sum = 1'b0;
     select_and = 1'b0;
     select_or = 1'b0;
@@ -54,25 +52,20 @@ module lds_int_alu
         select_sum = 1'b1;
       end
       OP_ATOMIC_SUB[4:0]: begin
-        subtract = 1'b1;
         select_sum = 1'b1;
       end
       OP_ATOMIC_SMIN[4:0]: begin
-        subtract = 1'b1;
         select_min = 1'b1;
         compare_signed = 1'b1;
       end
       OP_ATOMIC_UMIN[4:0]: begin
-        subtract = 1'b1;
         select_min = 1'b1;
       end
       OP_ATOMIC_SMAX[4:0]: begin
-        subtract = 1'b1;
         select_max = 1'b1;
         compare_signed = 1'b1;
       end
       OP_ATOMIC_UMAX[4:0]: begin
-        subtract = 1'b1;
         select_max = 1'b1;
       end
       OP_ATOMIC_AND[4:0]: begin
@@ -101,6 +94,12 @@ module lds_int_alu
   end
 
   assign select_merge = ~(select_sum | select_and | select_or | select_xor);
+
+  // The adder output is used only by codes 0x10 to 0x15, where the low three bits tell add from the
+  // rest, so the subtract control is one gate deep and off the decode.
+  logic subtract;
+
+  assign subtract = |op[2:0];
 
   // pick the bytes written by a sub-dword store
   always_comb begin
