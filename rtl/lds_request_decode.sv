@@ -1,0 +1,288 @@
+// Request decode
+
+module lds_request_decode
+  import lds_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              scan_en,
+  input  logic                              load,
+
+  // head request
+  input  logic [OP_BITS-1:0]                in_op,
+  input  logic [TAG_BITS-1:0]               in_tag,
+  input  logic [LANES-1:0]                  in_mask,
+  input  logic [LANES*ADDR_BITS-1:0]        in_addr,
+  input  logic [LANES*32-1:0]               in_data,
+  input  logic [ADDR_BITS-1:0]              in_base,
+  input  logic [LIMIT_BITS-1:0]             in_limit,
+
+  // head fields that the scan loads with the request
+  output logic [LANES-1:0]                  next_active,
+  output logic                              next_memory,
+  output logic [LANES-1:0][BANK_BITS+MACRO_BITS-1:0] next_macro_code,
+
+  // decoded request
+  output logic [OP_BITS-1:0]                op,
+  output logic [TAG_BITS-1:0]               tag,
+  output logic [LANES-1:0]                  dropped,
+  output logic [LANES*32-1:0]               data,
+  output logic [LANES*ROW_BITS-1:0]         row,
+  output logic [LANES*2-1:0]                byte_offset,
+  output logic [LANES*BANK_BITS-1:0]        bank,
+  output logic                              is_memory,
+  output logic                              is_fp,
+  output logic                              is_lane_move,
+  output logic                              is_comparand,
+
+  // lane-pair matrices, [lane][other lane]
+  output logic [LANES-1:0][LANES-1:0]       lower_same_bank,
+  output logic [LANES-1:0][LANES-1:0]       load_same_dword,
+  output logic [LANES-1:0][LANES-1:0]       own_hazard,
+  output logic [LANES-1:0][LANES-1:0]       ahead_hazard
+);
+
+  localparam int PAIRS = LANES * (LANES - 1) / 2;
+  localparam int DWORD_BITS = ADDR_BITS - 2;
+  localparam int MACRO_FIELD = BANK_BITS + MACRO_BITS;
+  localparam int ROW_LOW = 2 + BANK_BITS;
+
+  // classify the operation
+  logic load_op;
+  logic dword_store_op;
+  logic int_rmw_op;
+  logic fp_op;
+  logic lane_move_op;
+  logic comparand_op;
+  logic memory_op;
+  logic [2:0] access_size;
+
+  always_comb begin
+    load_op = 1'b0;
+    dword_store_op = 1'b0;
+    int_rmw_op = 1'b0;
+    fp_op = 1'b0;
+    lane_move_op = 1'b0;
+    comparand_op = 1'b0;
+    access_size = 3'd4;
+    case (in_op)
+      OP_LOAD_U8,
+      OP_LOAD_I8: begin
+        load_op = 1'b1;
+        access_size = 3'd1;
+      end
+      OP_LOAD_U16,
+      OP_LOAD_I16: begin
+        load_op = 1'b1;
+        access_size = 3'd2;
+      end
+      OP_LOAD_B32: begin
+        load_op = 1'b1;
+      end
+      OP_STORE_B8: begin
+        int_rmw_op = 1'b1;
+        access_size = 3'd1;
+      end
+      OP_STORE_B16: begin
+        int_rmw_op = 1'b1;
+        access_size = 3'd2;
+      end
+      OP_STORE_B32: begin
+        dword_store_op = 1'b1;
+      end
+      OP_PERMUTE,
+      OP_SWIZZLE: begin
+        lane_move_op = 1'b1;
+      end
+      OP_COMPARAND: begin
+        comparand_op = 1'b1;
+      end
+      OP_ATOMIC_FADD,
+      OP_ATOMIC_FADD | OP_RETURN_BIT: begin
+        fp_op = 1'b1;
+      end
+      default: begin
+        int_rmw_op = (in_op[4] == 1'b1) && (in_op[3:0] <= OP_ATOMIC_CMPSWAP[3:0]);
+      end
+    endcase
+    memory_op = load_op | dword_store_op | int_rmw_op | fp_op;
+  end
+
+  // form lane addresses
+  logic [14:0] pattern;
+  logic [LANES-1:0][ADDR_BITS-1:0] address;
+  logic [LANES-1:0][BANK_BITS-1:0] lane_bank;
+  logic [LANES-1:0] in_range;
+  logic [LANES-1:0] active_d;
+  logic [LANES-1:0] dropped_d;
+
+  assign pattern = in_addr[14:0];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [ADDR_BITS-1:0] offset;
+      logic [LIMIT_BITS-1:0] offset_end;
+      logic [BANK_BITS-1:0] swizzle_source;
+      offset = in_addr[ADDR_BITS*lane +: ADDR_BITS];
+      address[lane] = in_base + offset;
+      offset_end = {1'b0, offset} + LIMIT_BITS'(access_size);
+      in_range[lane] = offset_end <= in_limit;
+
+      // pick the source lane of a lane move
+      swizzle_source = ((BANK_BITS'(lane) & pattern[4:0]) | pattern[9:5]) ^ pattern[14:10];
+      if (in_op == OP_SWIZZLE) begin
+        lane_bank[lane] = swizzle_source;
+      end else if (in_op == OP_PERMUTE) begin
+        lane_bank[lane] = offset[6:2];
+      end else begin
+        lane_bank[lane] = address[lane][2 +: BANK_BITS];
+      end
+    end
+  end
+
+  // mask lanes by range
+  assign active_d = memory_op ? in_mask & in_range : (lane_move_op | comparand_op) ? in_mask : '0;
+  assign dropped_d = memory_op ? in_mask & ~in_range : '0;
+  assign next_active = active_d;
+  assign next_memory = memory_op;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      next_macro_code[lane] = {address[lane][2 +: BANK_BITS], address[lane][ROW_LOW +: MACRO_BITS]};
+    end
+  end
+
+  // The matrices compare dword numbers taken relative to the base, so that
+  // they need no full address sum. A lane's relative dword is its offset
+  // dword plus the carry out of the byte offset, and the ahead request's
+  // dwords are moved by the base of the head instead.
+  logic [LANES-1:0][DWORD_BITS-1:0] relative_dword;
+  logic [LANES-1:0][DWORD_BITS-1:0] ahead_relative;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic byte_carry;
+      byte_carry = (3'(in_addr[ADDR_BITS*lane +: 2]) + 3'(in_base[1:0])) >= 3'd4;
+      relative_dword[lane] = in_addr[ADDR_BITS*lane + 2 +: DWORD_BITS] + DWORD_BITS'(byte_carry);
+    end
+  end
+
+  // compare lanes of the head with each other
+  logic [PAIRS-1:0] same_bank_d;
+  logic [PAIRS-1:0] load_dword_d;
+  logic [PAIRS-1:0] own_hazard_d;
+
+  always_comb begin
+    for (int lane = 1; lane < LANES; lane++) begin
+      for (int other = 0; other < lane; other++) begin
+        logic same_bank;
+        logic same_macro;
+        logic same_dword;
+        same_bank = relative_dword[lane][BANK_BITS-1:0] == relative_dword[other][BANK_BITS-1:0];
+        same_macro = relative_dword[lane][MACRO_FIELD-1:0] == relative_dword[other][MACRO_FIELD-1:0];
+        same_dword = relative_dword[lane] == relative_dword[other];
+        same_bank_d[lane * (lane - 1) / 2 + other] = memory_op & same_bank;
+        load_dword_d[lane * (lane - 1) / 2 + other] = load_op & same_dword;
+        own_hazard_d[lane * (lane - 1) / 2 + other] = same_macro & (fp_op | (int_rmw_op & ~same_dword));
+      end
+    end
+  end
+
+  // compare lanes of the head with the request ahead
+  logic is_int_rmw;
+  logic [LANES-1:0][LANES-1:0] ahead_hazard_d;
+  logic [LANES-1:0][DWORD_BITS-1:0] ahead_dword;
+
+  always_comb begin
+    for (int other = 0; other < LANES; other++) begin
+      ahead_dword[other] = {row[ROW_BITS*other +: ROW_BITS], bank[BANK_BITS*other +: BANK_BITS]};
+      ahead_relative[other] = ahead_dword[other] - in_base[ADDR_BITS-1:2];
+    end
+  end
+
+  // The ahead request's own class bits decide which rule applies, and a lane
+  // move or comparand ahead leaves the matrix clear because it wrote no state.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int other = 0; other < LANES; other++) begin
+        logic same_macro;
+        logic same_dword;
+        logic after_int;
+        logic after_fp;
+        same_macro = relative_dword[lane][MACRO_FIELD-1:0] == ahead_relative[other][MACRO_FIELD-1:0];
+        same_dword = relative_dword[lane] == ahead_relative[other];
+        after_int = same_macro & ~(same_dword & (load_op | int_rmw_op));
+        after_fp = same_dword | (same_macro & (int_rmw_op | fp_op));
+        ahead_hazard_d[lane][other] = memory_op & ((is_int_rmw & after_int) | (is_fp & after_fp));
+      end
+    end
+  end
+
+  // register the lane fields
+  logic fields_clk;
+
+  lds_clock_gate u_fields_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
+    op <= in_op;
+    tag <= in_tag;
+    dropped <= dropped_d;
+    data <= in_data;
+    is_memory <= memory_op;
+    is_int_rmw <= int_rmw_op;
+    is_fp <= fp_op;
+    is_lane_move <= lane_move_op;
+    is_comparand <= comparand_op;
+    for (int lane = 0; lane < LANES; lane++) begin
+      row[ROW_BITS*lane +: ROW_BITS] <= address[lane][ADDR_BITS-1:ROW_LOW];
+      byte_offset[2*lane +: 2] <= address[lane][1:0];
+      bank[BANK_BITS*lane +: BANK_BITS] <= lane_bank[lane];
+    end
+  end
+
+  // register the matrices
+  logic matrix_clk;
+  logic [PAIRS-1:0] same_bank_q;
+  logic [PAIRS-1:0] load_dword_q;
+  logic [PAIRS-1:0] own_hazard_q;
+
+  lds_clock_gate u_matrix_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (matrix_clk)
+  );
+
+  always_ff @(posedge matrix_clk) begin
+    same_bank_q <= same_bank_d;
+    load_dword_q <= load_dword_d;
+    own_hazard_q <= own_hazard_d;
+    ahead_hazard <= ahead_hazard_d;
+  end
+
+  // expand the symmetric matrices
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int other = 0; other < LANES; other++) begin
+        if (other < lane) begin
+          lower_same_bank[lane][other] = same_bank_q[lane * (lane - 1) / 2 + other];
+          load_same_dword[lane][other] = load_dword_q[lane * (lane - 1) / 2 + other];
+          own_hazard[lane][other] = own_hazard_q[lane * (lane - 1) / 2 + other];
+        end else if (other > lane) begin
+          lower_same_bank[lane][other] = 1'b0;
+          load_same_dword[lane][other] = load_dword_q[other * (other - 1) / 2 + lane];
+          own_hazard[lane][other] = own_hazard_q[other * (other - 1) / 2 + lane];
+        end else begin
+          lower_same_bank[lane][other] = 1'b0;
+          load_same_dword[lane][other] = 1'b0;
+          own_hazard[lane][other] = 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule
