@@ -39,18 +39,31 @@ module lds_input_stage
   output logic [ADDR_BITS-1:0]         table_base,
   output logic [LIMIT_BITS-1:0]        table_limit,
 
+  // slot table entries of the next head's candidates
+  output logic [SLOT_BITS-1:0]         pin_slot,
+  input  logic [ADDR_BITS-1:0]         pin_base,
+  input  logic [LIMIT_BITS-1:0]        pin_limit,
+  input  logic [ADDR_BITS-1:0]         request_base,
+  input  logic [LIMIT_BITS-1:0]        request_limit,
+
   // head of the buffer towards decode
   output logic                         in_valid,
   input  logic                         in_ready,
   output logic [OP_BITS-1:0]           in_op,
-  output logic [SLOT_BITS-1:0]         in_slot,
   output logic [TAG_BITS-1:0]          in_tag,
+  output logic [ADDR_BITS-1:0]         in_base,
+  output logic [LIMIT_BITS-1:0]        in_limit,
   output logic [LANES-1:0]             in_mask,
   output logic [LANES*ADDR_BITS-1:0]   in_addr,
   output logic [LANES*32-1:0]          in_data
 );
 
+  localparam int LANES_PER_SELECT = 2;
+  localparam int SELECT_COPIES = LANES / LANES_PER_SELECT;
+
   logic                       ready;
+  logic                       control_from_hold;
+  logic [SELECT_COPIES-1:0]   lanes_from_hold;
   logic                       accept;
   logic                       pin_fresh;
   logic                       pin_valid;
@@ -61,9 +74,14 @@ module lds_input_stage
   logic                       consume;
   logic                       pin_clock;
   logic                       hold_clock;
+  logic [SLOT_BITS-1:0]       head_slot;
+  logic                       next_from_pin;
+  logic                       next_from_request;
+  logic                       head_table_clock;
+  logic [ADDR_BITS-1:0]       request_base_written;
+  logic [LIMIT_BITS-1:0]      request_limit_written;
 
   logic [OP_BITS-1:0]         pin_op;
-  logic [SLOT_BITS-1:0]       pin_slot;
   logic [TAG_BITS-1:0]        pin_tag;
   logic [LANES-1:0]           pin_mask;
   logic [LANES*ADDR_BITS-1:0] pin_addr;
@@ -116,13 +134,32 @@ module lds_input_stage
     hold_data <= pin_data;
   end
 
+  // Copy the head select once per lane pair and once for the control fields.
+  // A single register would need a deep buffer tree to reach about 1,600 mux
+  // inputs in the decode cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      control_from_hold <= 1'b0;
+      lanes_from_hold <= '0;
+    end else begin
+      control_from_hold <= hold_valid_next;
+      lanes_from_hold <= {SELECT_COPIES{hold_valid_next}};
+    end
+  end
+
   // select the head, older entry first
-  assign in_op = hold_valid ? hold_op : pin_op;
-  assign in_slot = hold_valid ? hold_slot : pin_slot;
-  assign in_tag = hold_valid ? hold_tag : pin_tag;
-  assign in_mask = hold_valid ? hold_mask : pin_mask;
-  assign in_addr = hold_valid ? hold_addr : pin_addr;
-  assign in_data = hold_valid ? hold_data : pin_data;
+  assign in_op = control_from_hold ? hold_op : pin_op;
+  assign head_slot = control_from_hold ? hold_slot : pin_slot;
+  assign in_tag = control_from_hold ? hold_tag : pin_tag;
+  assign in_mask = control_from_hold ? hold_mask : pin_mask;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : lane_select
+    logic from_hold;
+    assign from_hold = lanes_from_hold[lane / LANES_PER_SELECT];
+    assign in_addr[ADDR_BITS*lane +: ADDR_BITS] = from_hold ? hold_addr[ADDR_BITS*lane +: ADDR_BITS]
+                                                            : pin_addr[ADDR_BITS*lane +: ADDR_BITS];
+    assign in_data[32*lane +: 32] = from_hold ? hold_data[32*lane +: 32] : pin_data[32*lane +: 32];
+  end
 
   // retire a configuration at the head without decode
   assign head_config = (in_op == OP_CONFIG);
@@ -130,7 +167,7 @@ module lds_input_stage
   assign consume = pin_valid & (head_config | in_ready);
 
   assign table_write_valid = pin_valid & head_config;
-  assign table_write_slot = in_slot;
+  assign table_write_slot = head_slot;
   assign table_write_base = in_mask[0];
   assign table_write_limit = in_mask[1];
   assign table_base = in_data[ADDR_BITS-1:0];
@@ -159,6 +196,46 @@ module lds_input_stage
       pin_fresh <= accept;
       pin_valid <= pin_valid_next;
       hold_valid <= hold_valid_next;
+    end
+  end
+
+  // Look up the head's base and limit one cycle early and register them, so
+  // the table read stays out of the decode cycle. Only a configuration at the
+  // head writes the table, and it retires at once. It never waits in hold, so
+  // only a transfer taken from the pins can need the value written now.
+  assign next_from_pin = hold_valid & consume;
+  assign next_from_request = ~hold_valid & (consume | ~pin_valid) & accept;
+
+  // forward a table write made at this edge
+  always_comb begin
+    request_base_written = request_base;
+    request_limit_written = request_limit;
+    if (table_write_valid && table_write_slot == req_slot) begin
+      if (table_write_base) begin
+        request_base_written = table_base;
+      end
+      if (table_write_limit) begin
+        request_limit_written = table_limit;
+      end
+    end
+  end
+
+  lds_clock_gate u_head_table_gate (
+    .clk       (clk),
+    .enable    (next_from_pin | next_from_request),
+    .scan_en   (scan_en),
+    .gated_clk (head_table_clock)
+  );
+
+  // Select by hold_valid and leave consume to the gate, because consume
+  // comes late from the scan loop.
+  always_ff @(posedge head_table_clock) begin
+    if (hold_valid) begin
+      in_base <= pin_base;
+      in_limit <= pin_limit;
+    end else begin
+      in_base <= request_base_written;
+      in_limit <= request_limit_written;
     end
   end
 

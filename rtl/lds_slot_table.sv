@@ -15,10 +15,13 @@ module lds_slot_table
   input  logic [ADDR_BITS-1:0]  base_value,
   input  logic [LIMIT_BITS-1:0] limit_value,
 
-  // read port
-  input  logic [SLOT_BITS-1:0]  read_slot,
-  output logic [ADDR_BITS-1:0]  read_base,
-  output logic [LIMIT_BITS-1:0] read_limit
+  // read ports for the next head
+  input  logic [SLOT_BITS-1:0]  pin_slot,
+  output logic [ADDR_BITS-1:0]  pin_base,
+  output logic [LIMIT_BITS-1:0] pin_limit,
+  input  logic [SLOT_BITS-1:0]  request_slot,
+  output logic [ADDR_BITS-1:0]  request_base,
+  output logic [LIMIT_BITS-1:0] request_limit
 );
 
   logic [SLOTS-1:0][ADDR_BITS-1:0]  base_table;
@@ -68,8 +71,10 @@ module lds_slot_table
     assign limit_table[s] = limit;
   end
 
-  // read the head's slot
-  assign read_base = base_table[read_slot];
-  assign read_limit = limit_table[read_slot];
+  // look up both candidates for the next head
+  assign pin_base = base_table[pin_slot];
+  assign pin_limit = limit_table[pin_slot];
+  assign request_base = base_table[request_slot];
+  assign request_limit = limit_table[request_slot];
 
 endmodule

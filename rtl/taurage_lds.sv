@@ -55,13 +55,17 @@ module taurage_lds
   logic                            in_valid;
   logic                            in_ready;
   logic [OP_BITS-1:0]              in_op;
-  logic [SLOT_BITS-1:0]            in_slot;
   logic [TAG_BITS-1:0]             in_tag;
   logic [LANES-1:0]                in_mask;
   logic [LANES*ADDR_BITS-1:0]      in_addr;
   logic [LANES*32-1:0]             in_data;
   logic [ADDR_BITS-1:0]            in_base;
   logic [LIMIT_BITS-1:0]           in_limit;
+  logic [SLOT_BITS-1:0]            pin_slot;
+  logic [ADDR_BITS-1:0]            pin_base;
+  logic [LIMIT_BITS-1:0]           pin_limit;
+  logic [ADDR_BITS-1:0]            request_base;
+  logic [LIMIT_BITS-1:0]           request_limit;
 
   logic                            credit_available;
   logic                            credit_take;
@@ -119,11 +123,17 @@ module taurage_lds
     .table_write_limit (table_write_limit),
     .table_base        (table_base),
     .table_limit       (table_limit),
+    .pin_slot          (pin_slot),
+    .pin_base          (pin_base),
+    .pin_limit         (pin_limit),
+    .request_base      (request_base),
+    .request_limit     (request_limit),
     .in_valid          (in_valid),
     .in_ready          (in_ready),
     .in_op             (in_op),
-    .in_slot           (in_slot),
     .in_tag            (in_tag),
+    .in_base           (in_base),
+    .in_limit          (in_limit),
     .in_mask           (in_mask),
     .in_addr           (in_addr),
     .in_data           (in_data)
@@ -131,18 +141,21 @@ module taurage_lds
 
   // slot table
   lds_slot_table u_slots (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .write_valid (table_write_valid),
-    .write_slot  (table_write_slot),
-    .write_base  (table_write_base),
-    .write_limit (table_write_limit),
-    .base_value  (table_base),
-    .limit_value (table_limit),
-    .read_slot   (in_slot),
-    .read_base   (in_base),
-    .read_limit  (in_limit)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .write_valid   (table_write_valid),
+    .write_slot    (table_write_slot),
+    .write_base    (table_write_base),
+    .write_limit   (table_write_limit),
+    .base_value    (table_base),
+    .limit_value   (table_limit),
+    .pin_slot      (pin_slot),
+    .pin_base      (pin_base),
+    .pin_limit     (pin_limit),
+    .request_slot  (req_slot),
+    .request_base  (request_base),
+    .request_limit (request_limit)
   );
 
   // barrier

@@ -44,7 +44,11 @@ module tb_lds_input_stage;
   logic [LIMIT_BITS-1:0]        table_limit;
   logic                         in_valid;
   logic [OP_BITS-1:0]           in_op;
-  logic [SLOT_BITS-1:0]         in_slot;
+  logic [SLOT_BITS-1:0]         pin_slot;
+  logic [ADDR_BITS-1:0]         pin_base;
+  logic [LIMIT_BITS-1:0]        pin_limit;
+  logic [ADDR_BITS-1:0]         request_base;
+  logic [LIMIT_BITS-1:0]        request_limit;
   logic [TAG_BITS-1:0]          in_tag;
   logic [LANES-1:0]             in_mask;
   logic [LANES*ADDR_BITS-1:0]   in_addr;
@@ -90,26 +94,35 @@ module tb_lds_input_stage;
     .in_valid          (in_valid),
     .in_ready          (in_ready),
     .in_op             (in_op),
-    .in_slot           (in_slot),
+    .pin_slot          (pin_slot),
+    .pin_base          (pin_base),
+    .pin_limit         (pin_limit),
+    .request_base      (request_base),
+    .request_limit     (request_limit),
     .in_tag            (in_tag),
+    .in_base           (in_base),
+    .in_limit          (in_limit),
     .in_mask           (in_mask),
     .in_addr           (in_addr),
     .in_data           (in_data)
   );
 
   lds_slot_table u_slots (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .write_valid (table_write_valid),
-    .write_slot  (table_write_slot),
-    .write_base  (table_write_base),
-    .write_limit (table_write_limit),
-    .base_value  (table_base),
-    .limit_value (table_limit),
-    .read_slot   (in_slot),
-    .read_base   (in_base),
-    .read_limit  (in_limit)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .write_valid   (table_write_valid),
+    .write_slot    (table_write_slot),
+    .write_base    (table_write_base),
+    .write_limit   (table_write_limit),
+    .base_value    (table_base),
+    .limit_value   (table_limit),
+    .pin_slot      (pin_slot),
+    .pin_base      (pin_base),
+    .pin_limit     (pin_limit),
+    .request_slot  (req_slot),
+    .request_base  (request_base),
+    .request_limit (request_limit)
   );
 
   always #5 clk = ~clk;
@@ -174,7 +187,7 @@ module tb_lds_input_stage;
         if (edge_number - item.edge_number > longest_wait) begin
           longest_wait = edge_number - item.edge_number;
         end
-        if (in_op !== item.op || in_slot !== item.slot || in_tag !== item.tag || in_mask !== item.mask ||
+        if (in_op !== item.op || in_tag !== item.tag || in_mask !== item.mask ||
             in_addr !== item.addr || in_data !== item.data) begin
           fail($sformatf("head tag %02h op %02h, expected tag %02h op %02h", in_tag, in_op, item.tag, item.op));
         end
