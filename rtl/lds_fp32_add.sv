@@ -94,7 +94,7 @@ module lds_fp32_add (
   assign aligned = aligned_wide[54:29];
   assign sticky = |aligned_wide[28:0];
 
-  // stage register
+  // load the stage register
   logic        gated_clk;
   logic [23:0] stage_big;
   logic [25:0] stage_aligned;
@@ -127,7 +127,7 @@ module lds_fp32_add (
     stage_special_sign <= special_sign;
   end
 
-  // far path: add or subtract the aligned significands
+  // add or subtract the aligned significands
   // Bit 0 of the small operand is the sticky bit, which keeps a subtraction correctly rounded.
   logic [27:0] far_big;
   logic [27:0] far_small;
@@ -137,7 +137,7 @@ module lds_fp32_add (
   assign far_small = {1'b0, stage_aligned, stage_sticky};
   assign far_sum = stage_subtract ? (far_big - far_small) : (far_big + far_small);
 
-  // normalize by one bit
+  // normalize the far sum by one bit
   logic        shift_right;
   logic        shift_left;
   logic [23:0] far_significand;
@@ -188,32 +188,26 @@ module lds_fp32_add (
   assign far_field = far_base + {7'd0, far_rounded[24:23]};
   assign far_overflow = (far_field >= 9'd255);
 
-  // near path: anticipate the leading one of the difference
+  // anticipate the leading one of the near difference
   // Both operands are the far path's, because for distances of 0 and 1 no bit has left the aligned
   // field. The highest marked position is the leading one of the difference or one above it.
   logic [24:0] near_big;
   logic [24:0] near_small;
-  logic [24:0] bits_equal;
+  logic [24:1] bits_equal;
   logic [24:0] bits_greater;
   logic [24:0] bits_smaller;
+  logic [24:0] equal_above;
+  logic [24:0] smaller_below;
   logic [24:0] leading_marks;
 
   assign near_big = {stage_big, 1'b0};
   assign near_small = stage_aligned[25:1];
-  assign bits_equal = ~(near_big ^ near_small);
+  assign bits_equal = ~(near_big[24:1] ^ near_small[24:1]);
   assign bits_greater = near_big & ~near_small;
   assign bits_smaller = ~near_big & near_small;
-
-  always_comb begin
-    for (int position = 0; position < 25; position++) begin
-      logic equal_above;
-      logic smaller_below;
-      equal_above = (position == 24) ? 1'b1 : bits_equal[(position + 1) % 25];
-      smaller_below = (position == 0) ? 1'b0 : bits_smaller[(position + 24) % 25];
-      leading_marks[position] = ~smaller_below
-                              & ((equal_above & bits_greater[position]) | (~equal_above & bits_smaller[position]));
-    end
-  end
+  assign equal_above = {1'b1, bits_equal};
+  assign smaller_below = {bits_smaller[23:0], 1'b0};
+  assign leading_marks = ~smaller_below & ((equal_above & bits_greater) | (~equal_above & bits_smaller));
 
   // limit the shift to keep the exponent at 1 or above
   logic [24:0] stop_mask;
@@ -246,7 +240,7 @@ module lds_fp32_add (
 
   assign below_limit = ({3'd0, leading_zeros} < shift_limit);
 
-  // normalize, then correct a one-bit miss of the anticipation
+  // normalize, then correct a miss of one bit
   logic [24:0] near_difference;
   logic [24:0] near_shifted;
   logic        near_correct;

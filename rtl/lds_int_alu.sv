@@ -139,7 +139,7 @@ module lds_int_alu
     bit_generate[0] = (memory[0] & addend[0]) | (bit_propagate[0] & subtract);
   end
 
-  // Kogge-Stone carry tree
+  // build the Kogge-Stone carry tree
   for (genvar level = 0; level < PREFIX_LEVELS; level++) begin : prefix
     localparam int SPAN = 1 << level;
     logic [WIDTH-1:0] group_generate;
