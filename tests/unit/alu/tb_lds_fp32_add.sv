@@ -124,6 +124,20 @@ module tb_lds_fp32_add;
       $display("%s: %0d vectors, %0d checks so far, %0d errors", set_names[set_index], count, checks, errors);
     end
 
+    // load the stage through scan_en alone
+    a = 32'h3F80_0000;
+    b = 32'h4000_0000;
+    enable = 1'b0;
+    scan_en = 1'b1;
+    @(negedge clk);
+    scan_en = 1'b0;
+    checks++;
+    if (sum !== 32'h4040_0000) begin
+      errors++;
+      $display("MISMATCH: scan_en did not load the stage register, sum %08h", sum);
+    end
+    $display("scan enable: %0d checks so far, %0d errors", checks, errors);
+
     // Wait a step before reading the counts, because the simulator can show them stale right after
     // the last check resumes.
     #1;

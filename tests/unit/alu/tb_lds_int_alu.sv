@@ -53,11 +53,15 @@ module tb_lds_int_alu;
     32'h0000_FFFF, 32'hFFFF_0000, 32'h5555_5555, 32'hAAAA_AAAA
   };
 
-  logic [OP_BITS-1:0] op_list [15] = '{
+  localparam int OPS = 24;
+  logic [OP_BITS-1:0] op_list [OPS] = '{
     OP_ATOMIC_ADD, OP_ATOMIC_SUB, OP_ATOMIC_SMIN, OP_ATOMIC_UMIN, OP_ATOMIC_SMAX,
     OP_ATOMIC_UMAX, OP_ATOMIC_AND, OP_ATOMIC_OR, OP_ATOMIC_XOR, OP_ATOMIC_SWAP,
-    OP_ATOMIC_CMPSWAP, OP_STORE_B8, OP_STORE_B16, OP_ATOMIC_ADD | OP_RETURN_BIT,
-    OP_ATOMIC_CMPSWAP | OP_RETURN_BIT
+    OP_ATOMIC_CMPSWAP, OP_STORE_B8, OP_STORE_B16,
+    OP_ATOMIC_ADD | OP_RETURN_BIT, OP_ATOMIC_SUB | OP_RETURN_BIT, OP_ATOMIC_SMIN | OP_RETURN_BIT,
+    OP_ATOMIC_UMIN | OP_RETURN_BIT, OP_ATOMIC_SMAX | OP_RETURN_BIT, OP_ATOMIC_UMAX | OP_RETURN_BIT,
+    OP_ATOMIC_AND | OP_RETURN_BIT, OP_ATOMIC_OR | OP_RETURN_BIT, OP_ATOMIC_XOR | OP_RETURN_BIT,
+    OP_ATOMIC_SWAP | OP_RETURN_BIT, OP_ATOMIC_CMPSWAP | OP_RETURN_BIT
   };
 
   int checks;
@@ -92,7 +96,7 @@ module tb_lds_int_alu;
     errors = 0;
 
     // run every op on the corner pairs
-    for (int code_index = 0; code_index < 15; code_index++) begin
+    for (int code_index = 0; code_index < OPS; code_index++) begin
       for (int m = 0; m < CORNERS; m++) begin
         for (int d = 0; d < CORNERS; d++) begin
           for (int offset = 0; offset < 4; offset++) begin
