@@ -23,11 +23,23 @@
     "rtl/taurage_lds.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.990, "target_ns": 0.990}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.99,
+      "target_ns": 0.99
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "lds_tb",
-    "files": ["tb/lds_tb.sv"],
+    "files": [
+      "tb/lds_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -48,9 +60,23 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/lds_model.py",
-  "macros": ["fakeram7_256x32"],
+  "macros": [
+    "fakeram7_256x32",
+    "lds_bank_group"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/taurage_lds.func.sdc"]},
-  "goal": {"figure": "bytes_per_bank_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/taurage_lds.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bytes_per_bank_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
