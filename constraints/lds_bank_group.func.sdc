@@ -5,7 +5,7 @@ create_clock -name clk -period 990 [get_ports clk]
 set_clock_uncertainty -setup 29.7 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Mode
+# Hold scan_en low, because no flop shifts in the functional mode.
 set_case_analysis 0 [get_ports scan_en]
 
 # Port electricals

@@ -5,7 +5,8 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 300 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Mode
+# Hold scan_en high, so that every flop takes its scan input and the SRAMs
+# stay disabled.
 set_case_analysis 1 [get_ports scan_en]
 
 # Port electricals
