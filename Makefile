@@ -1,0 +1,105 @@
+# Taurage-LDS build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.SECONDARY:
+
+BUILD ?= build
+SIGNOFF_DIR ?= /opt/signoff
+PYTHON ?= python3
+STAMP = $(PYTHON) scripts/stamp.py
+
+include mk/platform.mk
+include tools/tools.mk
+-include model/model.mk
+-include tb/bench.mk
+
+# Sources by level
+RTL_DIR ?= rtl
+RTL_lds_bank_group = $(addprefix $(RTL_DIR)/,lds_pkg.sv lds_clock_gate.sv lds_sram.sv \
+	lds_int_alu.sv lds_fp32_add.sv lds_comparand.sv lds_lane_to_bank.sv \
+	lds_bank_to_lane.sv lds_bank.sv lds_bank_group.sv)
+RTL_taurage_lds = $(addprefix $(RTL_DIR)/,lds_pkg.sv lds_clock_gate.sv lds_sram.sv \
+	lds_bank_group.sv lds_request_decode.sv lds_conflict_scan.sv lds_scan_unit.sv \
+	lds_reset_pipe.sv lds_input_stage.sv lds_slot_table.sv lds_barrier.sv \
+	lds_credit_counter.sv lds_return_merge.sv taurage_lds.sv)
+BLACKBOX_taurage_lds = lds_bank_group
+RESET_PORT = rst_n
+
+LEVELS = lds_bank_group taurage_lds
+PARTITION = lds_bank_group
+FLOW_COMMON = flow/common/platform.tcl flow/common/timing.tcl flow/common/scan.tcl
+PLATFORM_VALUES = --value "libs=$(SLOW_LIBS)" --value "lefs=$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
+	--value "dont_use=$(DONT_USE)"
+
+.PHONY: all synth floorplan pdn place picture check-floorplan clean FORCE
+all: place
+
+# Synthesis
+synth: $(foreach level,$(LEVELS),synth-$(level))
+synth-%: $(BUILD)/%/synth.v ;
+
+$(BUILD)/%/synth.stamp: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(RTL_$*) constraints/$*.func.sdc tools/synth.tcl tools/tools.mk $(PLATFORM_VALUES) \
+		--value "blackbox=$(BLACKBOX_$*)" --value "reset=$(RESET_PORT)"
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
+	@echo "== synthesis of $*"
+	@$(call synthesize,$*,$(@D))
+	@$(PYTHON) scripts/count_cells.py $(@D)/synth_cells.txt
+
+# Layout stages of the partition, each from the last one's checkpoint
+floorplan: floorplan-$(PARTITION)
+pdn: pdn-$(PARTITION)
+place: place-$(PARTITION)
+floorplan-%: $(BUILD)/%/floorplan.odb ;
+pdn-%: $(BUILD)/%/pdn.odb ;
+place-%: $(BUILD)/%/placed.odb ;
+
+$(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v FORCE
+	@$(STAMP) $@ $< flow/$*/floorplan.tcl flow/$*/settings.tcl $(FLOW_COMMON) \
+		constraints/$*.func.sdc $(PLATFORM_VALUES)
+
+$(BUILD)/%/pdn.stamp: $(BUILD)/%/floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/$*/pdn.tcl flow/$*/settings.tcl $(FLOW_COMMON) $(PLATFORM_VALUES)
+
+$(BUILD)/%/placed.stamp: $(BUILD)/%/pdn.odb FORCE
+	@$(STAMP) $@ $< flow/$*/place.tcl flow/$*/settings.tcl $(FLOW_COMMON) \
+		constraints/$*.func.sdc $(PLATFORM_VALUES)
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
+	@echo "== floorplan of $*"
+	@$(call layout,$*,floorplan,$(@D))
+
+$(BUILD)/%/pdn.odb: $(BUILD)/%/pdn.stamp
+	@echo "== power grid of $*"
+	@$(call layout,$*,pdn,$(@D))
+
+$(BUILD)/%/placed.odb: $(BUILD)/%/placed.stamp
+	@echo "== placement of $*"
+	@$(call layout,$*,place,$(@D))
+
+# Picture of the placed partition, cut to a few colours to keep it small
+PICTURE_WIDTH = 800
+picture: doc/images/$(PARTITION)_placed.png
+doc/images/%_placed.png: $(BUILD)/%/placed.odb
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$*/placed.def PICTURE_FILE=$(BUILD)/$*/placed.png \
+		PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -no_splash -exit flow/common/picture.tcl \
+		> $(BUILD)/$*/picture.log 2>&1 || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+	convert $(BUILD)/$*/placed.png -colors 8 $@
+	@ls -l $@
+
+# Checks of the placed partition
+check-floorplan: check-floorplan-$(PARTITION)
+check-floorplan-%: $(BUILD)/%/placed.odb
+	$(PYTHON) scripts/check_floorplan.py --settings flow/$*/settings.tcl \
+		--report $(BUILD)/$*/floorplan.rpt --chains $(BUILD)/$*/scan_chains.rpt \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --def $(BUILD)/$*/placed.def
+
+clean:
+	rm -rf $(BUILD)/lds_bank_group $(BUILD)/taurage_lds
+
+FORCE:

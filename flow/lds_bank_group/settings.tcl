@@ -1,0 +1,37 @@
+# Bank group settings
+
+# Constraints
+set sdc_file constraints/lds_bank_group.func.sdc
+
+# Floorplan
+set core_utilization 0.56
+# The core is 2778 sites wide, which leaves the 1637 north pins a slot
+# every 92 nm, alternating between M3 and M5.
+set core_width 150.012
+set core_margin 1.08
+set macro_master fakeram7_256x32
+set macro_halo 1.08
+set pin_layers {M3 M5}
+set north_ports {pass_* grant_* group_id* clk rst_n scan_en scan_in* scan_out*}
+set south_ports {slice_data*}
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set min_routing_layer M2
+set min_clock_layer M4
+set max_routing_layer M6
+
+# Scan
+set scan_chains 16
+set scan_max_length 400
+
+# Power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+
+# Placement
+set place_density 0.65

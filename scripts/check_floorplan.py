@@ -1,0 +1,319 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check"""
+
+import argparse
+import fnmatch
+import pathlib
+import re
+import sys
+
+ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
+                "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
+ALLOWED_ORIENTATIONS = ("N", "FN")
+LAYER_LIMIT = 6
+SHORTEST_ROW_UM = 14.0
+UTILIZATION_TOLERANCE = 0.01
+
+
+def read_settings(path):
+    settings = {}
+    for line in path.read_text().splitlines():
+        match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
+        if match:
+            value = match[2]
+            if value.startswith("{") and value.endswith("}"):
+                value = value[1:-1].split()
+            settings[match[1]] = value
+    return settings
+
+
+def read_report(path):
+    report = {}
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if len(words) == 2:
+            report[words[0]] = words[1]
+    return report
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in pathlib.Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def section(text, name):
+    start = re.search(rf"^{name}\s+\d+\s*;", text, re.M)
+    end = re.search(rf"^END {name}\b", text, re.M)
+    if not start or not end:
+        return ""
+    return text[start.end():end.start()]
+
+
+def read_def(path):
+    text = path.read_text()
+    design = {}
+    design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) for value in die.groups())
+
+    design["rows"] = []
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count, _, step, _ = (int(value) for value in match.groups())
+        design["rows"].append((x, y, count * step))
+
+    design["components"] = {}
+    for entry in section(text, "COMPONENTS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if match:
+            name, master, status, x, y, orientation = match.groups()
+            design["components"][name] = (master, status, int(x), int(y), orientation)
+
+    design["pins"] = {}
+    for entry in section(text, "PINS").split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if not name:
+            continue
+        box = None
+        if layer and place:
+            x, y = int(place[1]), int(place[2])
+            box = (x + int(layer[2]), y + int(layer[3]), x + int(layer[4]), y + int(layer[5]))
+        design["pins"][name[1]] = (layer[1] if layer else None, box)
+
+    design["nets"] = {}
+    for entry in section(text, "NETS").split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if name:
+            design["nets"][name[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
+    design["layers"] = set(re.findall(r"\b(?:ROUTED|NEW)\s+(M\d+)\b", text))
+    return design
+
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+
+    def item(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}", flush=True)
+        if not passed:
+            self.failures += 1
+
+
+def layer_number(layer):
+    match = re.fullmatch(r"M(\d+)", layer or "")
+    return int(match[1]) if match else None
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def check_utilization(checker, settings, report, design, sizes):
+    target = float(settings["core_utilization"])
+    floorplan = float(report["utilization"])
+    checker.item("utilization at the floorplan", abs(floorplan - target) <= UTILIZATION_TOLERANCE,
+                 f"{floorplan:.4f} against {target:.2f}")
+
+    core = float(report["core_width_um"]) * float(report["core_height_um"])
+    area = sum(sizes[master][0] * sizes[master][1]
+               for master, *_ in design["components"].values() if master in sizes)
+    print(f"NOTE utilization after placement: {area / core:.4f} with scan flops, taps and buffers", flush=True)
+
+
+def check_macros(checker, settings, design, sizes):
+    master = settings["macro_master"]
+    width = sizes[master][0]
+    dbu = design["dbu"]
+    macros = {name: entry for name, entry in design["components"].items() if entry[0] == master}
+    checker.item("macro count", len(macros) == 8, f"{len(macros)} of {master}")
+
+    for name, (_, status, x, y, orientation) in sorted(macros.items()):
+        shown = ORIENTATIONS.get(orientation, orientation)
+        checker.item(f"macro {unescape(name)}", orientation in ALLOWED_ORIENTATIONS and status in ("FIXED", "FIRM", "PLACED"),
+                     f"{shown} at ({x / dbu:.3f}, {y / dbu:.3f}), {status}")
+
+    # Mirrored macros face an upright one across a channel of one bank
+    mirrored = sorted((x, y) for _, _, x, y, orientation in macros.values() if orientation == "FN")
+    upright = sorted((x, y) for _, _, x, y, orientation in macros.values() if orientation == "N")
+    channels = []
+    for (west, y), (east, y_east) in zip(mirrored, upright):
+        channels.append((east - west) / dbu - width)
+        if y != y_east:
+            channels.append(-1.0)
+    paired = len(mirrored) == len(upright) == 4 and all(channel >= SHORTEST_ROW_UM for channel in channels)
+    checker.item("bank pairs face a shared channel", paired,
+                 "channels " + ", ".join(f"{channel:.2f}" for channel in channels) + " um")
+
+
+def check_rows(checker, design):
+    dbu = design["dbu"]
+    short = [(x / dbu, y / dbu, length / dbu) for x, y, length in design["rows"] if length / dbu < SHORTEST_ROW_UM]
+    detail = f"{len(design['rows'])} rows, shortest {min(length for *_, length in design['rows']) / dbu:.2f} um"
+    if short:
+        detail += f"; {len(short)} under {SHORTEST_ROW_UM} um, first at ({short[0][0]:.2f}, {short[0][1]:.2f})"
+    checker.item("rows beside macros", not short, detail)
+
+
+def check_pins(checker, settings, design):
+    die_top = design["die"][3]
+    die_bottom = design["die"][1]
+    layers = set(settings["pin_layers"])
+    north = settings["north_ports"]
+    south = settings["south_ports"]
+    misplaced = []
+    counts = {"north": 0, "south": 0}
+    for name, (layer, box) in design["pins"].items():
+        if name in ("VDD", "VSS"):
+            continue
+        plain = unescape(name)
+        if any(fnmatch.fnmatchcase(plain, pattern) for pattern in north):
+            side, edge = "north", die_top
+        elif any(fnmatch.fnmatchcase(plain, pattern) for pattern in south):
+            side, edge = "south", die_bottom
+        else:
+            misplaced.append(f"{plain} belongs to no edge")
+            continue
+        touches = box is not None and (box[3] == edge if side == "north" else box[1] == edge)
+        if not touches or layer not in layers:
+            misplaced.append(f"{plain} on {layer} at {box}")
+            continue
+        counts[side] += 1
+    checker.item("pin sides", not misplaced,
+                 f"{counts['north']} north, {counts['south']} south" + (f"; {misplaced[:3]}" if misplaced else ""))
+
+    # Lane i's pass pins lie above its slice pins
+    lanes = 32
+    column = (design["die"][2] - design["die"][0]) / lanes
+    offsets = []
+    for lane in range(lanes):
+        north_x = [sum(design["pins"][name][1][0::2]) / 2 for name in design["pins"]
+                   if re.fullmatch(rf"pass_data\[(\d+)\]", name) and int(re.findall(r"\d+", name)[0]) // 32 == lane]
+        south_x = [sum(design["pins"][name][1][0::2]) / 2 for name in design["pins"]
+                   if re.fullmatch(rf"slice_data\[(\d+)\]", name) and int(re.findall(r"\d+", name)[0]) // 32 == lane]
+        if north_x and south_x:
+            offsets.append(abs(sum(north_x) / len(north_x) - sum(south_x) / len(south_x)))
+    aligned = len(offsets) == lanes and max(offsets) < column
+    worst = max(offsets) / design["dbu"] if offsets else float("nan")
+    checker.item("lanes in line north to south", aligned,
+                 f"largest offset {worst:.2f} um, column {column / design['dbu']:.2f} um")
+
+
+def check_layers(checker, settings, design):
+    used = {settings["min_routing_layer"], settings["max_routing_layer"], settings["min_clock_layer"]}
+    used |= {layer for layer, _ in design["pins"].values() if layer}
+    used |= design["layers"]
+    highest = max(layer_number(layer) for layer in used)
+    checker.item("routing layers", highest <= LAYER_LIMIT,
+                 f"{', '.join(sorted(used))} used, M1 to M{LAYER_LIMIT} allowed")
+
+
+def check_chains(checker, settings, design, report_path):
+    chains = int(settings["scan_chains"])
+    limit = int(settings["scan_max_length"])
+    components = design["components"]
+    pins_of = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            pins_of.setdefault(instance, {})[pin] = net
+
+    def through_buffers(net, depth=0):
+        nets = [net]
+        for instance, pin in design["nets"].get(net, []):
+            master = components.get(instance, ("",))[0]
+            if pin == "A" and master.startswith(("BUF", "HB")) and depth < 8:
+                nets += through_buffers(pins_of[instance].get("Y"), depth + 1)
+        return nets
+
+    def next_flops(net, depth=0):
+        found = []
+        for instance, pin in design["nets"].get(net, []):
+            if instance == "PIN":
+                continue
+            master = components.get(instance, ("",))[0]
+            if pin == "SI" and master.startswith("SDFH"):
+                found.append(instance)
+            elif pin == "A" and master.startswith(("BUF", "HB")) and depth < 8:
+                found += next_flops(pins_of[instance].get("Y"), depth + 1)
+        return found
+
+    flops = {name for name, entry in components.items() if entry[0].startswith("SDFH")}
+    unswapped = [name for name, entry in components.items() if entry[0].startswith("DFF")]
+    checker.item("flops swapped for scan", not unswapped,
+                 f"{len(flops)} SDFH, {len(unswapped)} plain flops left")
+
+    seen = set()
+    lengths = []
+    broken = []
+    for chain in range(chains):
+        net = next((name for name, connections in design["nets"].items()
+                    if ("PIN", f"scan_in[{chain}]") in connections), None)
+        length = 0
+        while net is not None:
+            following = next_flops(net)
+            if not following:
+                break
+            if len(following) > 1 or following[0] in seen:
+                broken.append(f"chain {chain} forks at {unescape(following[0])}")
+                break
+            seen.add(following[0])
+            length += 1
+            net = pins_of[following[0]].get("QN")
+        ends = net is not None and any(("PIN", f"scan_out[{chain}]") in design["nets"].get(reached, [])
+                                       for reached in through_buffers(net))
+        if not ends:
+            broken.append(f"chain {chain} does not reach scan_out[{chain}]")
+        lengths.append(length)
+    checker.item("chains traced in the DEF", not broken and len(seen) == len(flops),
+                 f"{len(lengths)} chains cover {len(seen)} of {len(flops)} flops" + (f"; {broken[:3]}" if broken else ""))
+    checker.item("chain length", lengths and max(lengths) <= limit,
+                 f"longest {max(lengths) if lengths else 0}, shortest {min(lengths) if lengths else 0}, limit {limit}")
+
+    reported = [int(re.search(r"length (\d+)", line)[1]) for line in report_path.read_text().splitlines()
+                if line.startswith("chain ")]
+    checker.item("chain report agrees", reported == lengths, f"report {len(reported)} chains")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--settings", required=True, type=pathlib.Path)
+    parser.add_argument("--report", required=True, type=pathlib.Path, help="floorplan report of the flow")
+    parser.add_argument("--chains", required=True, type=pathlib.Path, help="scan chain report of the flow")
+    parser.add_argument("--lef", required=True, nargs="+")
+    parser.add_argument("--def", dest="def_file", required=True, type=pathlib.Path)
+    options = parser.parse_args()
+
+    for path in (options.settings, options.report, options.chains, options.def_file):
+        if not path.is_file():
+            sys.exit(f"FAIL {path} does not exist")
+
+    print(f"check_floorplan: reading {options.def_file}", flush=True)
+    settings = read_settings(options.settings)
+    report = read_report(options.report)
+    sizes = read_lef_sizes(options.lef)
+    design = read_def(options.def_file)
+
+    checker = Checker()
+    check_utilization(checker, settings, report, design, sizes)
+    check_macros(checker, settings, design, sizes)
+    check_rows(checker, design)
+    check_pins(checker, settings, design)
+    check_layers(checker, settings, design)
+    check_chains(checker, settings, design, options.chains)
+
+    if checker.failures:
+        print(f"check_floorplan: {checker.failures} items failed")
+        sys.exit(1)
+    print("check_floorplan: all items passed")
+
+
+if __name__ == "__main__":
+    main()
