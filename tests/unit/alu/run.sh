@@ -15,6 +15,7 @@ fail() {
 }
 
 # lint both modules
+# Constants of the package that these modules do not read are not warned about.
 echo "lint: lds_int_alu"
 verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module lds_int_alu \
   rtl/lds_pkg.sv rtl/lds_int_alu.sv || fail "lint of lds_int_alu"
