@@ -95,8 +95,8 @@ module lds_input_stage
   logic [LANES*32-1:0]        hold_data;
 
   // Gate the ready register with the reset pin as well, so that no transfer
-  // is taken at an edge where rst_n is low. This is the only output that
-  // is not driven straight from a register.
+  // is taken at an edge where rst_n is low. This makes req_ready the one top
+  // port that does not come straight from a register.
   assign req_ready = ready & pin_rst_n;
   assign accept = req_valid & req_ready;
 
