@@ -10,6 +10,6 @@ synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_THREADS=$(THREADS) \
 	gatesyn --run-record $(2)/synth.record.json tools/synth.tcl 2>&1 | tee $(2)/synth.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
-# Layout stage $(2) of level $(1) in folder $(3)
+# Layout stage $(2) of level $(1) in folder $(3), logged with suffix $(4)
 layout = LEVEL=$(1) BUILD_DIR=$(3) \
-	laypnr -threads $(THREADS) -no_splash -exit -log $(3)/$(2).log flow/$(1)/$(2).tcl
+	laypnr -threads $(THREADS) -no_splash -exit -log $(3)/$(2)$(4).log flow/$(1)/$(2).tcl
