@@ -14,6 +14,7 @@ include mk/platform.mk
 include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
+-include mk/taurage_lds.mk
 
 # Sources by level
 RTL_DIR ?= rtl
@@ -33,7 +34,7 @@ FLOW_COMMON = flow/common/platform.tcl flow/common/timing.tcl flow/common/scan.t
 PLATFORM_VALUES = --value "libs=$(SLOW_LIBS)" --value "lefs=$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
 	--value "dont_use=$(DONT_USE)"
 
-.PHONY: all synth floorplan pdn place picture check-floorplan clean FORCE
+.PHONY: all synth floorplan pdn place abstract picture check-floorplan clean FORCE
 all: place
 
 # Synthesis
@@ -80,6 +81,22 @@ $(BUILD)/%/pdn.odb: $(BUILD)/%/pdn.stamp
 $(BUILD)/%/placed.odb: $(BUILD)/%/placed.stamp
 	@echo "== placement of $*"
 	@$(call layout,$*,place,$(@D))
+
+# Abstract of the placed partition for the top: a LEF, and Liberty written
+# in one session for each corner
+PARTITION_DIR = $(BUILD)/$(PARTITION)
+ABSTRACT = $(PARTITION_DIR)/$(PARTITION).lef $(PARTITION_DIR)/$(PARTITION)_slow.lib \
+	$(PARTITION_DIR)/$(PARTITION)_fast.lib
+abstract: $(ABSTRACT)
+
+$(PARTITION_DIR)/abstract.stamp: $(PARTITION_DIR)/placed.odb FORCE
+	@$(STAMP) $@ $< flow/$(PARTITION)/abstract.tcl flow/$(PARTITION)/settings.tcl $(FLOW_COMMON) \
+		constraints/$(PARTITION).func.sdc $(PLATFORM_VALUES)
+
+$(ABSTRACT) &: $(PARTITION_DIR)/abstract.stamp
+	@echo "== abstract of $(PARTITION)"
+	@CORNER=slow $(call layout,$(PARTITION),abstract,$(PARTITION_DIR),_slow)
+	@CORNER=fast $(call layout,$(PARTITION),abstract,$(PARTITION_DIR),_fast)
 
 # Picture of the placed partition, cut to a few colours to keep it small
 PICTURE_WIDTH = 800

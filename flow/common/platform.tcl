@@ -7,6 +7,10 @@ foreach lef $::env(CELL_LEFS) {
 }
 read_lef $::env(SRAM_LEF)
 
-foreach lib $::env(SLOW_LIBS) {
+# Read the slow corner's libraries unless the stage named others
+if {![info exists timing_libs]} {
+    set timing_libs $::env(SLOW_LIBS)
+}
+foreach lib $timing_libs {
     read_liberty $lib
 }
