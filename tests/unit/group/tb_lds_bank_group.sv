@@ -8,7 +8,7 @@ module tb_lds_bank_group;
   localparam int ROWS = 1 << ROW_BITS;
 
   // clock and pins
-  logic                                  clk = 1'b0;
+  logic                                  clk;
   logic                                  rst_n = 1'b0;
   logic                                  pass_valid = 1'b0;
   logic [OP_BITS-1:0]                    pass_op = '0;
@@ -22,7 +22,10 @@ module tb_lds_bank_group;
   logic [LANES*32-1:0]                   slice_data;
   logic [SCAN_GROUP_CHAINS-1:0]          scan_out;
 
-  always #5 clk = ~clk;
+  initial begin
+    clk = 1'b0;
+    forever #5 clk = ~clk;
+  end
 
   lds_bank_group dut (
     .clk         (clk),
@@ -400,7 +403,7 @@ module tb_lds_bank_group;
     // a chain of integer atomics on one dword, with writes to the other macro
     begin_test("integer atomics back to back");
     begin
-      logic [OP_BITS-1:0] chain [12] = '{6'h30, 6'h31, 6'h32, 6'h34, 6'h33, 6'h35, 6'h36, 6'h37, 6'h38, 6'h39, 6'h10, 6'h30};
+      static logic [OP_BITS-1:0] chain [12] = '{6'h30, 6'h31, 6'h32, 6'h34, 6'h33, 6'h35, 6'h36, 6'h37, 6'h38, 6'h39, 6'h10, 6'h30};
       for (int index = 0; index < 12; index++) begin
         clear_pass();
         set_lane(3 + index % 5, FIRST_BANK + 2, 101, 0, $urandom());
@@ -446,7 +449,7 @@ module tb_lds_bank_group;
     // FP32 adds once per three cycles, with legal traffic between them
     begin_test("FP32 add once per three cycles");
     begin
-      logic [31:0] addends [5] = '{32'h4010_0000, 32'hBF00_0000, 32'h3E00_0000, 32'h42C8_0000, 32'hC2C8_0000};
+      static logic [31:0] addends [5] = '{32'h4010_0000, 32'hBF00_0000, 32'h3E00_0000, 32'h42C8_0000, 32'hC2C8_0000};
       clear_pass();
       set_lane(0, FIRST_BANK + 3, 510, 0, 32'h3FC0_0000);
       set_lane(1, FIRST_BANK + 1, 511, 0, 32'h4040_0000);
