@@ -264,6 +264,7 @@ module lds_fp32_add (
     end
   end
 
+  // choose the near or far result
   // Without cancellation the far path is exact for these distances as well.
   assign use_near = stage_near_candidate & ~far_sum[26];
 

@@ -95,8 +95,9 @@ module lds_int_alu
 
   assign select_merge = ~(select_sum | select_and | select_or | select_xor);
 
-  // The adder output is used only by codes 0x10 to 0x15, where the low three bits tell add from the
-  // rest, so the subtract control is one gate deep and off the decode.
+  // derive the subtract control
+  // Only codes 0x10 to 0x15 read the adder, and among them the low three bits tell add from the
+  // rest, so the control is one gate deep and stays off the decode.
   logic subtract;
 
   assign subtract = |op[2:0];
