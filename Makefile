@@ -34,7 +34,7 @@ FLOW_COMMON = flow/common/platform.tcl flow/common/timing.tcl flow/common/scan.t
 PLATFORM_VALUES = --value "libs=$(SLOW_LIBS)" --value "lefs=$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
 	--value "dont_use=$(DONT_USE)"
 
-.PHONY: all synth floorplan pdn place abstract picture check-floorplan clean FORCE
+.PHONY: all synth floorplan pdn place abstract picture check-floorplan early clean FORCE
 all: place
 
 # Synthesis
@@ -115,6 +115,11 @@ check-floorplan-%: $(BUILD)/%/placed.odb
 	$(PYTHON) scripts/check_floorplan.py --settings flow/$*/settings.tcl \
 		--report $(BUILD)/$*/floorplan.rpt --chains $(BUILD)/$*/scan_chains.rpt \
 		--lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --def $(BUILD)/$*/placed.def
+
+# Early sign-off of the placed partition's constraints and taps
+early: early-$(PARTITION)
+early-%: $(BUILD)/%/placed.odb
+	signoff run signoff/$*.toml --early $(BUILD)/$*/placed.def
 
 clean:
 	rm -rf $(BUILD)/lds_bank_group $(BUILD)/taurage_lds

@@ -30,7 +30,13 @@ Trial global route              0 overflow, 32.6% of tracks used
 The early sign-off run on ``placed.def`` passed lock, placement (taps),
 constrained and sdc, and failed exceptions because the two
 ``set_case_analysis`` lines had only a one-word label above them. Commit
-b8ffb3b gave them their reasons.
+b8ffb3b gave them their reasons, and the same DEF then gave::
+
+    PASS  exceptions   3 of 3 items passed, 185 s
+    PASS  constrained  19 of 19 items passed, 185 s
+    PASS  sdc          20 of 20 items passed, 188 s
+    figures: timed_endpoints=21308 exceptions=4 excepted_endpoints=32
+    SIGNOFF PARTIAL lds_bank_group (not signed off): 5 passed
 
 Failing paths
 -------------
