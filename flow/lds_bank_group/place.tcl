@@ -24,6 +24,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# Connect the supply pins of the new buffers
+global_connect
+
 # Legalize and check
 detailed_placement
 optimize_mirroring
