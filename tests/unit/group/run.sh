@@ -31,6 +31,11 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   }
 
 # run from a random start state
+# Drop the simulator's closing report so that the verdict is the last line.
 echo "running with seed $seed"
-"$work/Vtb_lds_bank_group" +verilator+rand+reset+2 +verilator+seed+"$seed" | tee "$work/run.log"
-tail -1 "$work/run.log" | grep -qx "UNIT PASS"
+"$work/Vtb_lds_bank_group" +verilator+rand+reset+2 +verilator+seed+"$seed" +verilator+quiet > "$work/run.log" 2>&1 || true
+grep -v '^- ' "$work/run.log"
+if ! grep -qx "UNIT PASS" "$work/run.log"; then
+  grep -qx "UNIT FAIL" "$work/run.log" || echo "UNIT FAIL"
+  exit 1
+fi
