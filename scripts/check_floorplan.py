@@ -154,6 +154,25 @@ def check_macros(checker, settings, design, sizes):
                  "channels " + ", ".join(f"{channel:.2f}" for channel in channels) + " um")
 
 
+def check_keepouts(checker, settings, design, sizes):
+    master = settings["macro_master"]
+    halo = float(settings["macro_halo"]) * design["dbu"]
+    width, height = (size * design["dbu"] for size in sizes[master])
+    zones = [(x - halo, y - halo, x + width + halo, y + height + halo)
+             for name, (cell, _, x, y, _) in design["components"].items() if cell == master]
+    inside = []
+    for name, (cell, _, x, y, _) in design["components"].items():
+        if cell == master or cell not in sizes:
+            continue
+        right = x + sizes[cell][0] * design["dbu"]
+        top = y + sizes[cell][1] * design["dbu"]
+        if any(x < zone[2] and right > zone[0] and y < zone[3] and top > zone[1] for zone in zones):
+            inside.append(unescape(name))
+    checker.item("macro keep-outs", not inside,
+                 f"{len(inside)} cells within {settings['macro_halo']} um of a macro" +
+                 (f", first {inside[0]}" if inside else ""))
+
+
 def check_rows(checker, design):
     dbu = design["dbu"]
     short = [(x / dbu, y / dbu, length / dbu) for x, y, length in design["rows"] if length / dbu < SHORTEST_ROW_UM]
@@ -304,6 +323,7 @@ def main():
     checker = Checker()
     check_utilization(checker, settings, report, design, sizes)
     check_macros(checker, settings, design, sizes)
+    check_keepouts(checker, settings, design, sizes)
     check_rows(checker, design)
     check_pins(checker, settings, design)
     check_layers(checker, settings, design)
