@@ -34,6 +34,15 @@ module lds_bank_group
 
   localparam int QUARTER = LANES / 4;
 
+  // capture the reset
+  // The reset pin arrives late and would fan out to every slice register, so
+  // it is registered here first like the other inputs.
+  logic group_rst_n;
+
+  always_ff @(posedge clk) begin
+    group_rst_n <= rst_n;
+  end
+
   // capture the pass control
   logic                                 pass_valid_q;
   logic [BANKS_PER_GROUP-1:0]           grant_valid_q;
@@ -42,7 +51,7 @@ module lds_bank_group
   logic                                 control_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!group_rst_n) begin
       pass_valid_q <= 1'b0;
       grant_valid_q <= '0;
     end else begin
@@ -134,7 +143,7 @@ module lds_bank_group
   for (genvar bank = 0; bank < BANKS_PER_GROUP; bank++) begin : g_bank
     lds_bank u_bank (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_n       (group_rst_n),
       .scan_en     (scan_en),
       .granted     (pass_valid_q & grant_valid_q[bank]),
       .op          (op_q),
@@ -149,7 +158,7 @@ module lds_bank_group
   // return the lanes served here
   lds_bank_to_lane u_bank_to_lane (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (group_rst_n),
     .scan_en     (scan_en),
     .group_id    (group_id),
     .pass_valid  (pass_valid_q),
