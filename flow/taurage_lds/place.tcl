@@ -1,0 +1,91 @@
+# Top placement
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/taurage_lds/settings.tcl
+source $flow_dir/common/platform.tcl
+source $flow_dir/common/scan.tcl
+set build $::env(BUILD_DIR)
+
+read_lef $::env(PARTITION_LEF)
+read_db $build/pdn.odb
+source $flow_dir/common/timing.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clock_layer-$max_routing_layer
+
+# Global placement. Nets are weighted by timing, but the placer adds no
+# buffers of its own, because on the broadcast and return nets it strung
+# about 94,000 small ones that crowded the spine and the channels.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+
+# Make the return band's blockages soft. The legalizer refuses the fixed
+# taps under a partial blockage, and the band has done its work by now.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        $blockage setMaxDensity 0
+        $blockage setSoft
+    }
+}
+
+# Scan chains, stitched by location
+stitch_scan_chains $scan_chains $scan_max_length $build/scan_chains.rpt
+
+# Buffer trees and electrical repair. Case analysis keeps scan_en out of
+# repair, so it is lifted for this step to give scan_en its buffer tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -max_wire_length $repeater_distance
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Timing at the slow corner, ideal clocks
+estimate_parasitics -placement
+report_worst_slack -max > $build/place_wns.rpt
+report_tns >> $build/place_wns.rpt
+report_worst_slack -min >> $build/place_wns.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} \
+    -digits 1 > $build/place_paths.rpt
+report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $build/place_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place_electrical.rpt
+report_design_area > $build/place_area.rpt
+report_worst_slack -max
+report_tns
+
+# Cross-level paths: the broadcast into each partition and the return out
+# of it, nearest and farthest first
+set report [open $build/place_partitions.rpt w]
+set names {}
+foreach cell [get_cells -filter "ref_name == $partition_master" *] {
+    lappend names [get_full_name $cell]
+}
+foreach name [lsort -dictionary $names] {
+    set pass [get_pins $name/pass_*]
+    set grant [get_pins $name/grant_*]
+    set slice [get_pins $name/slice_data*]
+    set into [get_property [lindex [find_timing_paths -to [concat $pass $grant] -path_delay max] 0] slack]
+    set out [get_property [lindex [find_timing_paths -from $slice -path_delay max] 0] slack]
+    puts $report [format "%-10s broadcast %8.1f  return %8.1f" $name $into $out]
+}
+close $report
+report_checks -path_delay max -to [get_pins u_group*/pass_*] -fields {fanout cap slew} -digits 1 \
+    > $build/place_broadcast.rpt
+report_checks -path_delay max -from [get_pins u_group*/slice_data*] -fields {fanout cap slew} -digits 1 \
+    > $build/place_return.rpt
+
+write_db $build/placed.odb
+write_def $build/placed.def
+
+# Congestion estimate for the router, from a trial global route, and the
+# slack again with the layers that it chose
+global_route -verbose -allow_congestion -congestion_iterations $congestion_iterations \
+    -congestion_report_file $build/place_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max > $build/place_route_wns.rpt
+report_tns >> $build/place_route_wns.rpt
+report_checks -path_delay max -to [get_pins u_group*/pass_*] -fields {fanout cap slew} -digits 1 \
+    >> $build/place_route_wns.rpt
+report_checks -path_delay max -from [get_pins u_group*/slice_data*] -fields {fanout cap slew} -digits 1 \
+    >> $build/place_route_wns.rpt

@@ -1,0 +1,53 @@
+# Top settings
+
+# Constraints
+set sdc_file constraints/taurage_lds.func.sdc
+
+# Floorplan
+set die_width 700.0
+set die_height 350.0
+set core_margin 1.08
+set partition_master lds_bank_group
+set partition_columns 4
+set strip_width 60.0
+set partition_channel 10.0
+set spine_height 70.0
+set band_width 40.0
+set band_density 50
+set pin_keepout 2.16
+set pin_layers {M4 M6}
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set min_routing_layer M2
+set min_clock_layer M4
+set max_routing_layer M7
+
+# Partition corners sit on 0.432 um, the common step of the sites and of the
+# M3 and M5 tracks that carry the partition pins, and on whole pairs of rows.
+set partition_x_step 0.432
+set partition_y_step 2.16
+
+# Scan
+set scan_chains 40
+set scan_max_length 400
+
+# Power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m7_strap_width 0.544
+set m7_strap_pitch 4.352
+set m7_strap_spacing 1.632
+set m7_cut_pitch 0.078
+set feed_pitch 60.0
+set feed_first 25.0
+set feed_height 1.0
+
+# Placement
+set place_density 0.60
+set repeater_distance 120
+set congestion_iterations 10

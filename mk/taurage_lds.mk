@@ -1,0 +1,56 @@
+# Top level build
+
+# Rules here must not take the default goal of the file that includes this one
+top_previous_goal := $(.DEFAULT_GOAL)
+
+# Partition views, from the partition's own build unless given
+PARTITION_VIEWS ?= $(BUILD)/lds_bank_group
+PARTITION_LEF ?= $(PARTITION_VIEWS)/lds_bank_group.lef
+PARTITION_SLOW_LIB ?= $(PARTITION_VIEWS)/lds_bank_group_slow.lib
+PARTITION_FAST_LIB ?= $(PARTITION_VIEWS)/lds_bank_group_fast.lib
+export PARTITION_LEF PARTITION_SLOW_LIB PARTITION_FAST_LIB
+
+TOP_BUILD = $(BUILD)/taurage_lds
+TOP_FLOW = flow/taurage_lds/settings.tcl $(FLOW_COMMON)
+TOP_VIEWS = $(PARTITION_LEF) $(PARTITION_SLOW_LIB)
+TOP_PICTURE = doc/images/taurage_lds_placed.png
+
+.PHONY: picture-taurage_lds
+
+# Every stage of the top reads the partition's slow view with the cell
+# libraries, and synthesis takes the partition as a black box timed by it.
+# The list is expanded here, because a += would add the view again at every
+# stage that make passes through.
+$(TOP_BUILD)/%: SLOW_LIBS := $(SLOW_LIBS) $(PARTITION_SLOW_LIB)
+
+$(TOP_BUILD)/synth.stamp: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(PARTITION_SLOW_LIB) $(RTL_taurage_lds) constraints/taurage_lds.func.sdc \
+		tools/synth.tcl tools/tools.mk $(PLATFORM_VALUES) \
+		--value "blackbox=$(BLACKBOX_taurage_lds)" --value "reset=$(RESET_PORT)"
+
+# Layout stages, each stamped with the partition views it reads
+$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.v FORCE
+	@$(STAMP) $@ $< flow/taurage_lds/floorplan.tcl $(TOP_FLOW) $(TOP_VIEWS) \
+		constraints/taurage_lds.func.sdc $(PLATFORM_VALUES)
+
+$(TOP_BUILD)/pdn.stamp: $(TOP_BUILD)/floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/taurage_lds/pdn.tcl $(TOP_FLOW) $(TOP_VIEWS) $(PLATFORM_VALUES)
+
+$(TOP_BUILD)/placed.stamp: $(TOP_BUILD)/pdn.odb FORCE
+	@$(STAMP) $@ $< flow/taurage_lds/place.tcl $(TOP_FLOW) $(TOP_VIEWS) \
+		constraints/taurage_lds.func.sdc $(PLATFORM_VALUES)
+
+# Picture of the placed top, cut to a few colours to keep it small
+picture-taurage_lds: $(TOP_PICTURE)
+
+$(TOP_PICTURE): $(TOP_BUILD)/placed.odb flow/taurage_lds/picture.tcl
+	@mkdir -p $(@D)
+	@echo "== picture of taurage_lds"
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/placed.def PICTURE_FILE=$(TOP_BUILD)/placed.png \
+		PICTURE_WIDTH=1400 openroad -no_splash -exit flow/taurage_lds/picture.tcl \
+		> $(TOP_BUILD)/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
+	convert $(TOP_BUILD)/placed.png -colors 16 $@
+	@ls -l $@
+
+.DEFAULT_GOAL := $(top_previous_goal)
