@@ -15,6 +15,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
 -include mk/taurage_lds.mk
+-include mk/ci.mk
 
 # Sources by level
 RTL_DIR ?= rtl
