@@ -87,6 +87,12 @@ create_blockage -region [list $band_west $south_y $band_east $spine_bottom] -max
 create_blockage -region [list $band_west $spine_top $band_east [expr {$north_y + $partition_height}]] \
     -max_density $band_density
 
+# Keep the spine's density down too. Left alone, the placer packs the scan
+# unit into the west end of the spine, where its wires overflow the tracks
+# that the pass broadcast needs, while the strip's north and south ends stay
+# empty.
+create_blockage -region [list $west_x $spine_bottom $east_x $spine_top] -max_density $spine_density
+
 # Pins snap to the nearest track, which is expected here and only logged.
 suppress_message PPL 70
 

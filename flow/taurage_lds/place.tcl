@@ -17,12 +17,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 # about 94,000 small ones that crowded the spine and the channels.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
-# Make the return band's blockages soft. The legalizer refuses the fixed
-# taps under a partial blockage, and the band has done its work by now.
+# Remove the density caps of the return band and the spine once global
+# placement has spread the cells. The legalizer keeps every cell out of a
+# partial or soft blockage and refuses the fixed taps under one, which would
+# push the repeaters out of the spine.
 foreach blockage [[ord::get_db_block] getBlockages] {
     if {[$blockage getMaxDensity] > 0} {
-        $blockage setMaxDensity 0
-        $blockage setSoft
+        odb::dbBlockage_destroy $blockage
     }
 }
 
@@ -36,7 +37,10 @@ unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length $repeater_distance
 set_case_analysis 0 [get_ports scan_en]
 
-# Legalize
+# Legalize, then size and buffer the late paths on placement wires
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns $repair_share
 detailed_placement
 optimize_mirroring
 check_placement -verbose

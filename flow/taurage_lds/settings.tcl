@@ -14,6 +14,7 @@ set partition_channel 10.0
 set spine_height 70.0
 set band_width 40.0
 set band_density 50
+set spine_density 30
 set pin_keepout 2.16
 set pin_layers {M4 M6}
 set tap_master TAPCELL_ASAP7_75t_L
@@ -50,4 +51,5 @@ set feed_height 1.0
 # Placement
 set place_density 0.60
 set repeater_distance 120
+set repair_share 10
 set congestion_iterations 10
