@@ -175,8 +175,8 @@ module tb_lds_bank_group;
   endtask
 
   // drive the pass and update the reference
-  // When apply is 0 the pass is cut by a reset after its macro read, so the
-  // reference memory keeps its old contents.
+  // When apply is 0 the partition's reset reaches the pass before its write
+  // edge, so the reference memory keeps its old contents.
   task automatic issue(input logic [OP_BITS-1:0] op, input logic apply);
     logic [LANES*32-1:0]          expected;
     logic [BANKS_PER_GROUP-1:0]   grants;
@@ -280,17 +280,24 @@ module tb_lds_bank_group;
     end
   endtask
 
-  // hold reset, expecting a zero slice from its first edge on
-  // The release comes with the next cycle's pass, so that pass is captured
-  // at the first edge with rst_n high.
+  // sample rst_n low at the coming edge
+  // The partition registers rst_n, so its logic is reset from the edge after
+  // this one. Slices loaded from that edge on are zero, and the passes whose
+  // write edge comes then change nothing.
+  task automatic sample_reset();
+    rst_n = 1'b0;
+    pipe[0] = '0;
+    pipe[1] = '0;
+  endtask
+
+  // hold reset with idle pins
+  // The release comes with the next cycle's pins. That edge still finds the
+  // partition in reset, so a pass driven then is dropped and the first pass
+  // served is the one after it.
   task automatic hold_reset(input int length);
     for (int count = 0; count < length; count++) begin
-      next_cycle('0);
-      pipe[1] = '0;
-      pipe[2] = '0;
-      rst_n = 1'b0;
-      pass_valid = 1'b0;
-      grant_valid = '0;
+      idle();
+      sample_reset();
     end
     release_pending = 1'b1;
   endtask
@@ -347,6 +354,7 @@ module tb_lds_bank_group;
 
     begin_test("reset");
     hold_reset(16);
+    idle();
     end_test();
 
     // fill eight rows of every bank, both macros
@@ -495,19 +503,47 @@ module tb_lds_bank_group;
     idle();
     end_test();
 
-    // cut an FP add, an atomic and a store each at its write edge
-    begin_test("reset in mid-pass");
+    // write an FP add, an atomic and a store at the last edge before the internal reset
+    begin_test("reset after the write edges");
     clear_pass();
     set_lane(6, FIRST_BANK + 3, 510, 0, 32'h3F80_0000);
-    issue(OP_ATOMIC_FADD | OP_RETURN_BIT, 1'b0);
+    issue(OP_ATOMIC_FADD | OP_RETURN_BIT, 1'b1);
     clear_pass();
     set_lane(4, FIRST_BANK + 2, 101, 0, 32'h0000_0001);
     set_lane(5, FIRST_BANK, 3, 0, 32'h0000_0010);
-    issue(OP_ATOMIC_ADD | OP_RETURN_BIT, 1'b0);
+    issue(OP_ATOMIC_ADD | OP_RETURN_BIT, 1'b1);
     clear_pass();
     set_lane(7, FIRST_BANK + 1, 2, 0, 32'hFEED_FACE);
-    issue(OP_STORE_B32, 1'b0);
+    issue(OP_STORE_B32, 1'b1);
     hold_reset(16);
+    clear_pass();
+    set_lane(2, FIRST_BANK, 3, 0, 32'hBAD0_0001);
+    set_lane(3, FIRST_BANK + 1, 2, 0, 32'hBAD0_0002);
+    issue(OP_STORE_B32, 1'b0);
+    load_rows(OP_LOAD_B32, 3, 2, 101, 510);
+    idle();
+    idle();
+    idle();
+    end_test();
+
+    // cut an FP add, an atomic and a store each at its write edge
+    begin_test("reset at the write edges");
+    clear_pass();
+    set_lane(6, FIRST_BANK + 3, 510, 0, 32'h4000_0000);
+    issue(OP_ATOMIC_FADD | OP_RETURN_BIT, 1'b0);
+    clear_pass();
+    set_lane(4, FIRST_BANK + 2, 101, 0, 32'h0000_0100);
+    set_lane(5, FIRST_BANK, 3, 0, 32'h0000_1000);
+    issue(OP_ATOMIC_ADD | OP_RETURN_BIT, 1'b0);
+    clear_pass();
+    set_lane(7, FIRST_BANK + 1, 2, 0, 32'h0BAD_FACE);
+    issue(OP_STORE_B32, 1'b0);
+    sample_reset();
+    hold_reset(15);
+    clear_pass();
+    set_lane(2, FIRST_BANK + 2, 101, 0, 32'hBAD0_0003);
+    set_lane(3, FIRST_BANK + 3, 510, 0, 32'hBAD0_0004);
+    issue(OP_STORE_B32, 1'b0);
     load_rows(OP_LOAD_B32, 3, 2, 101, 510);
     load_rows(OP_LOAD_U8, 3, 2, 101, 510);
     idle();
