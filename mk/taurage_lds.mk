@@ -41,16 +41,18 @@ $(TOP_BUILD)/placed.stamp: $(TOP_BUILD)/pdn.odb FORCE
 	@$(STAMP) $@ $< flow/taurage_lds/place.tcl $(TOP_FLOW) $(TOP_VIEWS) \
 		constraints/taurage_lds.func.sdc $(PLATFORM_VALUES)
 
-# Picture of the placed top, cut to a few colours to keep it small
+# Picture of the placed top. It is drawn at three times its final width,
+# because cells narrower than a pixel are not drawn, then scaled down and cut
+# to a few colours to keep it small.
 picture-taurage_lds: $(TOP_PICTURE)
 
 $(TOP_PICTURE): $(TOP_BUILD)/placed.odb flow/taurage_lds/picture.tcl
 	@mkdir -p $(@D)
 	@echo "== picture of taurage_lds"
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/placed.def PICTURE_FILE=$(TOP_BUILD)/placed.png \
-		PICTURE_WIDTH=1400 openroad -no_splash -exit flow/taurage_lds/picture.tcl \
+		PICTURE_WIDTH=4200 openroad -no_splash -exit flow/taurage_lds/picture.tcl \
 		> $(TOP_BUILD)/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
-	convert $(TOP_BUILD)/placed.png -colors 16 $@
+	convert $(TOP_BUILD)/placed.png -resize 1400x -colors 16 $@
 	@ls -l $@
 
 .DEFAULT_GOAL := $(top_previous_goal)
