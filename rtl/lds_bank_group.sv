@@ -43,6 +43,15 @@ module lds_bank_group
     group_rst_n <= rst_n;
   end
 
+  // capture the group strap
+  // The strap is constrained like the pass inputs and each of the 32 lane
+  // selects compares it, so it is registered before it fans out.
+  logic [2:0] group_id_q;
+
+  always_ff @(posedge clk) begin
+    group_id_q <= group_id;
+  end
+
   // capture the pass control
   logic                                 pass_valid_q;
   logic [BANKS_PER_GROUP-1:0]           grant_valid_q;
@@ -160,7 +169,7 @@ module lds_bank_group
     .clk         (clk),
     .rst_n       (group_rst_n),
     .scan_en     (scan_en),
-    .group_id    (group_id),
+    .group_id    (group_id_q),
     .pass_valid  (pass_valid_q),
     .op          (op_q),
     .lane_bank   (bank_q),
