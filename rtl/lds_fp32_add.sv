@@ -77,9 +77,7 @@ module lds_fp32_add (
   logic [7:0]  exponent_big;
   logic        result_sign;
   logic [4:0]  align_shift;
-  logic [54:0] aligned_wide;
   logic [25:0] aligned;
-  logic        sticky;
 
   assign significand_big = a_larger ? significand_a : significand_b;
   assign significand_small = a_larger ? significand_b : significand_a;
@@ -90,9 +88,24 @@ module lds_fp32_add (
 
   // A shift of 31 moves every bit into the sticky field, so larger distances saturate there.
   assign align_shift = (|shift_amount[7:5]) ? 5'd31 : shift_amount[4:0];
-  assign aligned_wide = {significand_small, 31'd0} >> align_shift;
-  assign aligned = aligned_wide[54:29];
-  assign sticky = |aligned_wide[28:0];
+  assign aligned = {significand_small, 2'b00} >> align_shift;
+
+  // form the sticky bit beside the shifter
+  // Bit j of the smaller significand falls below the guard and round bits
+  // when the shift is j + 3 or more. The test is made on both operands before
+  // the magnitude order is known, to keep the shifter off this path.
+  logic [23:0] sticky_mask;
+  logic        sticky_a;
+  logic        sticky_b;
+  logic        sticky;
+
+  for (genvar position = 0; position < 24; position++) begin : g_sticky
+    assign sticky_mask[position] = (align_shift >= 5'(position + 3));
+  end
+
+  assign sticky_a = |(significand_a & sticky_mask);
+  assign sticky_b = |(significand_b & sticky_mask);
+  assign sticky = a_larger ? sticky_b : sticky_a;
 
   // load the stage register
   logic        gated_clk;
