@@ -183,23 +183,38 @@ module lds_fp32_add (
   assign far_rounded = {1'b0, far_significand} + {24'd0, round_up};
 
   // pack the far result
-  // The biased exponent less one plus the two top rounded bits gives the field, which also covers
-  // a subnormal result and a carry out of rounding.
-  logic [8:0] far_base;
-  logic [8:0] far_field;
+  // The field is the biased exponent less two to plus two, after the
+  // normalizing shift and the two top rounded bits, which also covers a
+  // subnormal result and a carry out of rounding. All five fields and their
+  // overflow flags are formed from the stage register, so that rounding only
+  // selects one of them.
+  logic [8:0] far_fields [5];
+  logic [4:0] far_overflows;
+  logic [2:0] far_adjust;
+  logic [7:0] far_field;
   logic       far_overflow;
 
-  always_comb begin
-    far_base = {1'b0, stage_exponent} - 9'd1;
-    if (shift_right) begin
-      far_base = {1'b0, stage_exponent};
-    end else if (shift_left) begin
-      far_base = {1'b0, stage_exponent} - 9'd2;
-    end
+  for (genvar adjust = 0; adjust < 5; adjust++) begin : g_far_field
+    assign far_fields[adjust] = {1'b0, stage_exponent} + 9'(adjust) - 9'd2;
+    assign far_overflows[adjust] = (far_fields[adjust] >= 9'd255);
   end
 
-  assign far_field = far_base + {7'd0, far_rounded[24:23]};
-  assign far_overflow = (far_field >= 9'd255);
+  always_comb begin
+    case ({shift_right, shift_left, far_rounded[24:23]})
+      4'b0100: far_adjust = 3'd0;
+      4'b0101: far_adjust = 3'd1;
+      4'b0110: far_adjust = 3'd2;
+      4'b0000: far_adjust = 3'd1;
+      4'b0001: far_adjust = 3'd2;
+      4'b0010: far_adjust = 3'd3;
+      4'b1000: far_adjust = 3'd2;
+      4'b1001: far_adjust = 3'd3;
+      default: far_adjust = 3'd4;
+    endcase
+  end
+
+  assign far_field = far_fields[far_adjust][7:0];
+  assign far_overflow = far_overflows[far_adjust];
 
   // anticipate the leading one of the near difference
   // Both operands are the far path's, because for distances of 0 and 1 no bit has left the aligned
@@ -292,7 +307,7 @@ module lds_fp32_add (
     end else if (far_overflow) begin
       sum = {stage_sign, 8'hFF, 23'd0};
     end else begin
-      sum = {stage_sign, far_field[7:0], far_rounded[22:0]};
+      sum = {stage_sign, far_field, far_rounded[22:0]};
     end
   end
 
