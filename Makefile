@@ -16,6 +16,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include mk/taurage_lds.mk
 -include mk/ci.mk
+-include mk/checks.mk
 
 # Sources by level
 RTL_DIR ?= rtl
@@ -35,7 +36,7 @@ FLOW_COMMON = flow/common/platform.tcl flow/common/timing.tcl flow/common/scan.t
 PLATFORM_VALUES = --value "libs=$(SLOW_LIBS)" --value "lefs=$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
 	--value "dont_use=$(DONT_USE)"
 
-.PHONY: all synth floorplan pdn place abstract picture check-floorplan early clean FORCE
+.PHONY: all synth floorplan pdn place cts route abstract picture picture-routed check-floorplan early clean FORCE
 all: place
 
 # Synthesis
@@ -56,9 +57,13 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 floorplan: floorplan-$(PARTITION)
 pdn: pdn-$(PARTITION)
 place: place-$(PARTITION)
+cts: cts-$(PARTITION)
+route: route-$(PARTITION)
 floorplan-%: $(BUILD)/%/floorplan.odb ;
 pdn-%: $(BUILD)/%/pdn.odb ;
 place-%: $(BUILD)/%/placed.odb ;
+cts-%: $(BUILD)/%/cts.odb ;
+route-%: $(BUILD)/%/final.gds ;
 
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v FORCE
 	@$(STAMP) $@ $< flow/$*/floorplan.tcl flow/$*/settings.tcl $(FLOW_COMMON) \
@@ -70,6 +75,14 @@ $(BUILD)/%/pdn.stamp: $(BUILD)/%/floorplan.odb FORCE
 $(BUILD)/%/placed.stamp: $(BUILD)/%/pdn.odb FORCE
 	@$(STAMP) $@ $< flow/$*/place.tcl flow/$*/settings.tcl $(FLOW_COMMON) \
 		constraints/$*.func.sdc $(PLATFORM_VALUES)
+
+$(BUILD)/%/cts.stamp: $(BUILD)/%/placed.odb FORCE
+	@$(STAMP) $@ $< flow/$*/cts.tcl flow/$*/settings.tcl $(FLOW_COMMON) flow/common/clock.tcl flow/common/report.tcl \
+		constraints/$*.func.sdc $(PLATFORM_VALUES) --value "fast_libs=$(FAST_LIBS)"
+
+$(BUILD)/%/route.stamp: $(BUILD)/%/cts.odb FORCE
+	@$(STAMP) $@ $< flow/$*/route.tcl flow/$*/settings.tcl $(FLOW_COMMON) flow/common/report.tcl \
+		constraints/$*.func.sdc $(PLATFORM_VALUES) --value "fast_libs=$(FAST_LIBS)"
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
 	@echo "== floorplan of $*"
@@ -83,21 +96,39 @@ $(BUILD)/%/placed.odb: $(BUILD)/%/placed.stamp
 	@echo "== placement of $*"
 	@$(call layout,$*,place,$(@D))
 
-# Abstract of the placed partition for the top: a LEF, and Liberty written
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
+	@echo "== clock tree of $*"
+	@$(call layout,$*,cts,$(@D))
+
+$(BUILD)/%/final.def $(BUILD)/%/final.odb: $(BUILD)/%/route.stamp
+	@echo "== routing of $*"
+	@$(call layout,$*,route,$(@D))
+
+# Stream the routed layout with the cells' own layouts
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def scripts/merge_gds.py
+	@echo "== GDS of $*"
+	$(PYTHON) scripts/merge_gds.py --def $< --top $* --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --gds $(CELL_GDS) --allow-empty 'fakeram7_.*' \
+		--output $@
+
+# Abstract of the routed partition for the top: a LEF, and Liberty written
 # in one session for each corner
 PARTITION_DIR = $(BUILD)/$(PARTITION)
-ABSTRACT = $(PARTITION_DIR)/$(PARTITION).lef $(PARTITION_DIR)/$(PARTITION)_slow.lib \
-	$(PARTITION_DIR)/$(PARTITION)_fast.lib
+ABSTRACT_CORNERS = slow fast typical
+ABSTRACT = $(PARTITION_DIR)/$(PARTITION).lef \
+	$(foreach corner,$(ABSTRACT_CORNERS),$(PARTITION_DIR)/$(PARTITION)_$(corner).lib)
 abstract: $(ABSTRACT)
 
-$(PARTITION_DIR)/abstract.stamp: $(PARTITION_DIR)/placed.odb FORCE
+$(PARTITION_DIR)/abstract.stamp: $(PARTITION_DIR)/final.odb FORCE
 	@$(STAMP) $@ $< flow/$(PARTITION)/abstract.tcl flow/$(PARTITION)/settings.tcl $(FLOW_COMMON) \
-		constraints/$(PARTITION).func.sdc $(PLATFORM_VALUES)
+		constraints/$(PARTITION).func.sdc $(PLATFORM_VALUES) \
+		--value "fast_libs=$(FAST_LIBS)" --value "typical_libs=$(TYPICAL_LIBS)"
 
 $(ABSTRACT) &: $(PARTITION_DIR)/abstract.stamp
 	@echo "== abstract of $(PARTITION)"
-	@CORNER=slow $(call layout,$(PARTITION),abstract,$(PARTITION_DIR),_slow)
-	@CORNER=fast $(call layout,$(PARTITION),abstract,$(PARTITION_DIR),_fast)
+	@$(foreach corner,$(ABSTRACT_CORNERS),CORNER=$(corner) \
+		$(call layout,$(PARTITION),abstract,$(PARTITION_DIR),_$(corner)) &&) true
 
 # Picture of the placed partition, cut to a few colours to keep it small
 PICTURE_WIDTH = 800
@@ -108,6 +139,16 @@ doc/images/%_placed.png: $(BUILD)/%/placed.odb
 		PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -no_splash -exit flow/common/picture.tcl \
 		> $(BUILD)/$*/picture.log 2>&1 || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
 	convert $(BUILD)/$*/placed.png -colors 8 $@
+	@ls -l $@
+
+# Picture of the routed partition with its wires
+picture-routed: doc/images/$(PARTITION)_routed.png
+doc/images/%_routed.png: $(BUILD)/%/final.def
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(BUILD)/$*/routed.png PICTURE_WIRES=1 \
+		PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -no_splash -exit flow/common/picture.tcl \
+		> $(BUILD)/$*/picture_routed.log 2>&1 || { tail -20 $(BUILD)/$*/picture_routed.log; exit 1; }
+	convert $(BUILD)/$*/routed.png -colors 16 $@
 	@ls -l $@
 
 # Checks of the placed partition
