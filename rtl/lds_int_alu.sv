@@ -96,8 +96,8 @@ module lds_int_alu
   assign select_merge = ~(select_sum | select_and | select_or | select_xor);
 
   // derive the subtract control
-  // Only codes 0x10 to 0x15 read the adder, and among them the low three bits tell add from the
-  // rest, so the control is one gate deep and stays off the decode.
+  // Only add and subtract read the adder, and the low three bits tell them apart, so the control
+  // is one gate deep and stays off the decode.
   logic subtract;
 
   assign subtract = |op[2:0];
@@ -143,9 +143,9 @@ module lds_int_alu
   // build the Kogge-Stone carry tree
   for (genvar level = 0; level < PREFIX_LEVELS; level++) begin : prefix
     localparam int SPAN = 1 << level;
-    logic [WIDTH-1:0] group_generate;
-    // The last level's propagate has no reader.
+    // The last level's propagate and top generate have no reader.
     /* verilator lint_off UNUSEDSIGNAL */
+    logic [WIDTH-1:0] group_generate;
     logic [WIDTH-1:0] group_propagate;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [WIDTH-1:0] previous_generate;
@@ -170,17 +170,16 @@ module lds_int_alu
     end
   end
 
-  // form the sum and the carry out
+  // form the sum
   logic [WIDTH-1:0] carries;
   logic [WIDTH-1:0] sum;
-  logic             carry_out;
 
   assign carries = {prefix[PREFIX_LEVELS-1].group_generate[WIDTH-2:0], subtract};
   assign sum = bit_propagate ^ carries;
-  assign carry_out = prefix[PREFIX_LEVELS-1].group_generate[WIDTH-1];
 
-  // compare from the subtractor's carry
-  // A clear carry out of memory - operand means memory is below operand.
+  // compare beside the adder
+  // The compare has its own tree, so that the min/max choice does not wait
+  // for the adder's carry out.
   logic signs_differ;
   logic sign_decides;
   logic memory_below;
@@ -188,7 +187,7 @@ module lds_int_alu
 
   assign signs_differ = memory[WIDTH-1] ^ operand[WIDTH-1];
   assign sign_decides = compare_signed & signs_differ;
-  assign memory_below = sign_decides ? memory[WIDTH-1] : ~carry_out;
+  assign memory_below = sign_decides ? memory[WIDTH-1] : (memory < operand);
   assign minmax_operand = memory_below ? select_max : select_min;
 
   // compare with the comparand
@@ -196,15 +195,22 @@ module lds_int_alu
 
   assign comparand_match = (memory == comparand);
 
-  // choose memory or operand per byte
-  logic [3:0]       operand_byte;
+  // merge the fixed bytes, then apply the late choice
+  // Stores and swap pick their bytes from the op alone. The compare results
+  // choose between the whole operand and that merge in the last mux.
+  logic [3:0]       fixed_byte;
+  logic [WIDTH-1:0] fixed_merge;
+  logic             take_late;
   logic [WIDTH-1:0] merged;
 
-  assign operand_byte = byte_write | {4{take_operand | (compare_swap & comparand_match) | minmax_operand}};
+  assign fixed_byte = byte_write | {4{take_operand}};
 
   for (genvar index = 0; index < 4; index++) begin : merge_byte
-    assign merged[8*index +: 8] = operand_byte[index] ? placed_operand[8*index +: 8] : memory[8*index +: 8];
+    assign fixed_merge[8*index +: 8] = fixed_byte[index] ? placed_operand[8*index +: 8] : memory[8*index +: 8];
   end
+
+  assign take_late = (compare_swap & comparand_match) | minmax_operand;
+  assign merged = take_late ? placed_operand : fixed_merge;
 
   // select the result
   assign result = ({WIDTH{select_sum}} & sum)
