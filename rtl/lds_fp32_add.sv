@@ -194,9 +194,14 @@ module lds_fp32_add (
   logic [7:0] far_field;
   logic       far_overflow;
 
+  // An overflowing field is replaced by 255 here already, which leaves only
+  // the fraction to clear after the select.
+  logic [7:0] far_exponents [5];
+
   for (genvar adjust = 0; adjust < 5; adjust++) begin : g_far_field
     assign far_fields[adjust] = {1'b0, stage_exponent} + 9'(adjust) - 9'd2;
     assign far_overflows[adjust] = (far_fields[adjust] >= 9'd255);
+    assign far_exponents[adjust] = far_overflows[adjust] ? 8'hFF : far_fields[adjust][7:0];
   end
 
   always_comb begin
@@ -213,7 +218,7 @@ module lds_fp32_add (
     endcase
   end
 
-  assign far_field = far_fields[far_adjust][7:0];
+  assign far_field = far_exponents[far_adjust];
   assign far_overflow = far_overflows[far_adjust];
 
   // anticipate the leading one of the near difference
@@ -304,10 +309,8 @@ module lds_fp32_add (
       sum = {stage_special_sign, 8'hFF, 23'd0};
     end else if (use_near) begin
       sum = {stage_sign, near_field, near_normalized[23:1]};
-    end else if (far_overflow) begin
-      sum = {stage_sign, 8'hFF, 23'd0};
     end else begin
-      sum = {stage_sign, far_field, far_rounded[22:0]};
+      sum = {stage_sign, far_field, far_rounded[22:0] & {23{~far_overflow}}};
     end
   end
 
