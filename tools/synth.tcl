@@ -28,6 +28,11 @@ read_rtl -top $top {*}$env(SYNTH_RTL)
 # Constraints
 read_sdc -read_dir $env(SIGNOFF_DIR) $env(SYNTH_SDC)
 
+# Aim below the period where the level's settings ask for margin
+if {[info exists env(SYNTH_AIM)] && $env(SYNTH_AIM) ne ""} {
+    set_layout_estimate -figures [list aim $env(SYNTH_AIM)]
+}
+
 # Build
 synthesize -stages $out/stages
 
