@@ -28,6 +28,10 @@ RTL_taurage_lds = $(addprefix $(RTL_DIR)/,lds_pkg.sv lds_clock_gate.sv lds_sram.
 	lds_reset_pipe.sv lds_input_stage.sv lds_slot_table.sv lds_barrier.sv \
 	lds_credit_counter.sv lds_return_merge.sv taurage_lds.sv)
 BLACKBOX_taurage_lds = lds_bank_group
+
+# Share of the period that synthesis aims at; the partition keeps margin for
+# the estimate's spread and for the 0.952 ns revision
+SYNTH_AIM_lds_bank_group = 0.94
 RESET_PORT = rst_n
 
 LEVELS = lds_bank_group taurage_lds
@@ -46,7 +50,7 @@ synth-%: $(BUILD)/%/synth.v ;
 $(BUILD)/%/synth.stamp: FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(RTL_$*) constraints/$*.func.sdc tools/synth.tcl tools/tools.mk $(PLATFORM_VALUES) \
-		--value "blackbox=$(BLACKBOX_$*)" --value "reset=$(RESET_PORT)"
+		--value "blackbox=$(BLACKBOX_$*)" --value "reset=$(RESET_PORT)" --value "aim=$(SYNTH_AIM_$*)"
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	@echo "== synthesis of $*"
