@@ -1019,5 +1019,11 @@ can OR the eight slices. A comparand pass loads comparand i with lane i's
 ``OP_ATOMIC_CMPSWAP`` granted lane L uses comparand L of its own partition.
 Reserved, configuration and empty passes touch nothing.
 
-While its ``rst_n`` is low the partition drops the pass in every stage. No
-macro is written, and ``slice_data`` is zero.
+The partition registers its ``rst_n`` pin before it resets anything, so its
+logic is in reset from the edge after ``rst_n`` is sampled low until the edge
+after it is sampled high. A slice loaded at the first edge with ``rst_n`` low
+is still returned, and a pass captured at the first edge with ``rst_n`` high
+is dropped. While its logic is in reset the partition drops the pass in every
+stage, no macro is written, and ``slice_data`` is zero. The top's two reset
+stages ahead of the partition, and its own cleared scan, keep every pass out
+of that window.
