@@ -1,0 +1,67 @@
+# Own sign-off checks
+
+include tools/checks.mk
+
+# Rules here must not take the default goal of the file that includes this one
+checks_previous_goal := $(.DEFAULT_GOAL)
+
+CHECK_OUT = $(BUILD)/checks
+CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS = $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+SCAN_MAX_LENGTH = 400
+SLVT_LIMIT = 32
+INSERTION_LIMIT = 650
+XSTATE_SEED ?= 1
+
+# The checks read the latest database of each level and never build one
+latest_db = $(firstword $(wildcard $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/placed.odb) \
+	$(BUILD)/$(1)/placed.odb)
+
+# Write view $(3) (write_verilog or write_def) of database $(1) to $(2)
+export_view = mkdir -p $(dir $(2)) && printf 'read_db %s\n%s %s\n' $(1) $(3) $(2) > $(2).tcl && \
+	$(CHECK_LAYOUT) $(2).tcl > $(2).log 2>&1 || { tail -5 $(2).log; echo "could not write $(2) from $(1)"; exit 1; }
+
+.PHONY: checks check-xstate check-scan check-vt check-insertion
+
+checks: check-xstate check-scan check-vt check-insertion
+
+# Four-state reset simulation of the top
+check-xstate:
+	@mkdir -p $(CHECK_OUT)/xstate
+	@echo "== four-state reset simulation"
+	@$(call four_state_sim,tests/xstate/sources.f,tb_xstate,$(XSTATE_SEED)) > $(CHECK_OUT)/xstate/run.log 2>&1; \
+		status=$$?; cat $(CHECK_OUT)/xstate/run.log; \
+		test $$status -eq 0 && grep -q '^XSTATE PASS' $(CHECK_OUT)/xstate/run.log
+
+# Scan shift through every chain, the top with its partitions' netlists
+check-scan: check-scan-lds_bank_group check-scan-taurage_lds
+
+check-scan-%: FORCE
+	@echo "== scan shift of $*"
+	@$(call export_view,$(call latest_db,$*),$(CHECK_OUT)/scan/$*.v,write_verilog)
+	@$(if $(filter taurage_lds,$*),$(call export_view,$(call latest_db,$(PARTITION)),$(CHECK_OUT)/scan/$(PARTITION).v,write_verilog))
+	@$(PYTHON) scripts/scan_shift.py --top $* \
+		--netlist $(CHECK_OUT)/scan/$*.v $(if $(filter taurage_lds,$*),$(CHECK_OUT)/scan/$(PARTITION).v) \
+		--chains $*=$(BUILD)/$*/scan_chains.rpt \
+		$(if $(filter taurage_lds,$*),$(PARTITION)=$(BUILD)/$(PARTITION)/scan_chains.rpt) \
+		--cells $(CELL_MODELS) --models tb/models/fakeram7_256x32.sv \
+		--max-length $(SCAN_MAX_LENGTH) --testbench tests/scan/tb_scan_shift.sv --work $(CHECK_OUT)/scan/$*-run --simulator "$(NETLIST_SIM)"
+
+# SLVT share of each level
+check-vt: check-vt-lds_bank_group check-vt-taurage_lds
+
+check-vt-%: FORCE
+	@echo "== SLVT share of $*"
+	@$(call export_view,$(call latest_db,$*),$(CHECK_OUT)/vt/$*.def,write_def)
+	@$(PYTHON) scripts/check_vt_share.py --def $(CHECK_OUT)/vt/$*.def --limit $(SLVT_LIMIT)
+
+# Insertion delay across both levels, once each has a clock tree
+check-insertion:
+	@echo "== insertion delay"
+	@PARTITION_LEF=$(PARTITION_LEF) SLOW_LIBS="$(SLOW_LIBS) $(PARTITION_SLOW_LIB)" \
+		$(PYTHON) scripts/check_insertion.py --limit $(INSERTION_LIMIT) \
+		--partition $(PARTITION)=$(call latest_db,$(PARTITION)) --top taurage_lds=$(call latest_db,taurage_lds) \
+		--script flow/common/insertion.tcl --shell "$(CHECK_LAYOUT)" --work $(CHECK_OUT)/insertion
+
+.DEFAULT_GOAL := $(checks_previous_goal)
