@@ -14,9 +14,11 @@ SLVT_LIMIT = 32
 INSERTION_LIMIT = 650
 XSTATE_SEED ?= 1
 
-# The checks read the latest database of each level and never build one
-latest_db = $(firstword $(wildcard $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/placed.odb) \
-	$(BUILD)/$(1)/placed.odb)
+# Read the newest database of each level, and never build one. A stage run
+# again makes the later ones stale, so the newest file is taken, not the
+# furthest stage.
+latest_db = $(firstword $(shell ls -t $(wildcard $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/cts.odb \
+	$(BUILD)/$(1)/placed.odb) 2>/dev/null) $(BUILD)/$(1)/placed.odb)
 
 # Write view $(3) (write_verilog or write_def) of database $(1) to $(2)
 export_view = mkdir -p $(dir $(2)) && printf 'read_db %s\n%s %s\n' $(1) $(3) $(2) > $(2).tcl && \
