@@ -17,8 +17,8 @@ XSTATE_SEED ?= 1
 # Read the newest database of each level, and never build one. A stage run
 # again makes the later ones stale, so the newest file is taken, not the
 # furthest stage.
-latest_db = $(firstword $(shell ls -t $(wildcard $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/cts.odb \
-	$(BUILD)/$(1)/placed.odb) 2>/dev/null) $(BUILD)/$(1)/placed.odb)
+level_dbs = $(wildcard $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/placed.odb)
+latest_db = $(firstword $(if $(call level_dbs,$(1)),$(shell ls -t $(call level_dbs,$(1)))) $(BUILD)/$(1)/placed.odb)
 
 # Write view $(3) (write_verilog or write_def) of database $(1) to $(2)
 export_view = mkdir -p $(dir $(2)) && printf 'read_db %s\n%s %s\n' $(1) $(3) $(2) > $(2).tcl && \
