@@ -196,6 +196,43 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # Scan flops
 swap_scan_flops scan_en
 
+# Find the register at every functional port, and the inverter or buffer
+# between them where there is one, and keep them at the west edge. The
+# fence is set after the scan swap, which replaces every flop.
+proc is_register {iterm} {
+    expr {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] in {D QN}}
+}
+set port_cells {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [string match {scan_*} [$bterm getName]] || [$bterm getName] eq "clk"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[is_register $iterm]} {
+            lappend port_cells $inst
+        } elseif {[regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+            set through [expr {[$iterm isOutputSignal] ? [[$inst findITerm A] getNet] : [[$inst findITerm Y] getNet]}]
+            foreach next [$through getITerms] {
+                if {[is_register $next]} {
+                    lappend port_cells $inst [$next getInst]
+                }
+            }
+        }
+    }
+}
+set port_cells [lsort -unique $port_cells]
+set region [odb::dbRegion_create $block port_registers]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($core_margin * $dbu)}] [expr {round($core_margin * $dbu)}] \
+    [expr {round(($core_margin + $port_band) * $dbu)}] [expr {round(($die_height - $core_margin) * $dbu)}]
+set group [odb::dbGroup_create $region port_registers]
+foreach inst $port_cells {
+    $group addInst $inst
+}
+puts "floorplan: [llength $port_cells] port registers and inverters fenced within $port_band um of the west edge"
+
 # Report and save
 set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
 set free_area [expr {$core_area - [llength $partitions] * $partition_width * $partition_height}]

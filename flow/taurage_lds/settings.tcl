@@ -14,9 +14,10 @@ set partition_channel 10.0
 set spine_height 70.0
 set band_width 40.0
 set band_density 50
-set spine_density 30
+set spine_density 10
 set pin_keepout 2.16
 set pin_layers {M4 M6}
+set port_band 12.0
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set min_routing_layer M2
