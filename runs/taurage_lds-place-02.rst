@@ -155,9 +155,9 @@ detours. The overflow now comes from the return, so the fixes start there.
    module through synthesis with the merge register at mid-height of the
    strip, leaves the merge fence that pushed the scan loop apart in run 06.
 2. Keep one broadcast trunk for each bit. Launch registers copied per row
-   would double the 2,049 spine wires to about 3,650, beyond the roughly
-   3,200 horizontal tracks that the 72.9 um spine gives at 70% of M2, M4 and
-   M6. The launch registers already stand at the west end of the spine
+   would raise the 2,049 spine wires to about 3,650, beyond the roughly
+   2,470 horizontal tracks that the 72.9 um spine gives with M4 and M6 at
+   70% and M2 at 30%. The launch registers already stand at the west end of the spine
    (median x = 140 um), and on the placement estimate the farthest
    broadcast meets by 7 ps through sized repeaters.
 3. Make room for the top's logic. At 71,000 to 79,000 cells it is 2.6 to
