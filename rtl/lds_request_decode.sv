@@ -42,8 +42,6 @@ module lds_request_decode
 );
 
   localparam int PAIRS = LANES * (LANES - 1) / 2;
-  localparam int DWORD_BITS = ADDR_BITS - 2;
-  localparam int MACRO_FIELD = BANK_BITS + MACRO_BITS;
   localparam int ROW_LOW = 2 + BANK_BITS;
 
   // classify the operation
@@ -151,20 +149,32 @@ module lds_request_decode
     end
   end
 
-  // The matrices compare dword numbers taken relative to the base, so that
-  // they need no full address sum. A lane's relative dword is its offset
-  // dword plus the carry out of the byte offset, and the ahead request's
-  // dwords are moved by the base of the head instead.
-  logic [LANES-1:0][DWORD_BITS-1:0] relative_dword;
-  logic [LANES-1:0][DWORD_BITS-1:0] ahead_relative;
+  // split each lane's dword into bank, macro and macro row
+  logic [LANES-1:0][BANK_BITS-1:0] lane_dword_bank;
+  logic [LANES-1:0] lane_macro;
+  logic [LANES-1:0][MACRO_ROW_BITS-1:0] lane_macro_row;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic byte_carry;
-      byte_carry = (3'(in_addr[ADDR_BITS*lane +: 2]) + 3'(in_base[1:0])) >= 3'd4;
-      relative_dword[lane] = in_addr[ADDR_BITS*lane + 2 +: DWORD_BITS] + DWORD_BITS'(byte_carry);
+      lane_dword_bank[lane] = address[lane][2 +: BANK_BITS];
+      lane_macro[lane] = address[lane][ROW_LOW];
+      lane_macro_row[lane] = address[lane][ADDR_BITS-1:ROW_LOW+MACRO_BITS];
     end
   end
+
+  // Every matrix entry is the same macro bit gated by a per-request choice
+  // between its value for the same dword and for another dword of the macro.
+  // The choice bits are formed once here rather than in every pair.
+  logic own_same_dword;
+  logic own_other_dword;
+  logic ahead_same_dword;
+  logic ahead_other_dword;
+  logic is_int_rmw;
+
+  assign own_same_dword = fp_op;
+  assign own_other_dword = fp_op | int_rmw_op;
+  assign ahead_same_dword = memory_op & ((is_int_rmw & ~(load_op | int_rmw_op)) | is_fp);
+  assign ahead_other_dword = memory_op & (is_int_rmw | (is_fp & (int_rmw_op | fp_op)));
 
   // compare lanes of the head with each other
   logic [PAIRS-1:0] same_bank_d;
@@ -176,43 +186,31 @@ module lds_request_decode
       for (int other = 0; other < lane; other++) begin
         logic same_bank;
         logic same_macro;
-        logic same_dword;
-        same_bank = relative_dword[lane][BANK_BITS-1:0] == relative_dword[other][BANK_BITS-1:0];
-        same_macro = relative_dword[lane][MACRO_FIELD-1:0] == relative_dword[other][MACRO_FIELD-1:0];
-        same_dword = relative_dword[lane] == relative_dword[other];
+        logic same_row;
+        same_bank = lane_dword_bank[lane] == lane_dword_bank[other];
+        same_macro = same_bank & (lane_macro[lane] == lane_macro[other]);
+        same_row = lane_macro_row[lane] == lane_macro_row[other];
         same_bank_d[lane * (lane - 1) / 2 + other] = memory_op & same_bank;
-        load_dword_d[lane * (lane - 1) / 2 + other] = load_op & same_dword;
-        own_hazard_d[lane * (lane - 1) / 2 + other] = same_macro & (fp_op | (int_rmw_op & ~same_dword));
+        load_dword_d[lane * (lane - 1) / 2 + other] = load_op & same_macro & same_row;
+        own_hazard_d[lane * (lane - 1) / 2 + other] = same_macro & (same_row ? own_same_dword : own_other_dword);
       end
     end
   end
 
-  // compare lanes of the head with the request ahead
-  logic is_int_rmw;
+  // Compare lanes of the head with the request ahead, whose dwords are still
+  // in the field registers. A lane move or comparand ahead has neither class
+  // bit set, so its entries stay clear.
   logic [LANES-1:0][LANES-1:0] ahead_hazard_d;
-  logic [LANES-1:0][DWORD_BITS-1:0] ahead_dword;
 
-  always_comb begin
-    for (int other = 0; other < LANES; other++) begin
-      ahead_dword[other] = {row[ROW_BITS*other +: ROW_BITS], bank[BANK_BITS*other +: BANK_BITS]};
-      ahead_relative[other] = ahead_dword[other] - in_base[ADDR_BITS-1:2];
-    end
-  end
-
-  // The ahead request's own class bits decide which rule applies, and a lane
-  // move or comparand ahead leaves the matrix clear because it wrote no state.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int other = 0; other < LANES; other++) begin
         logic same_macro;
-        logic same_dword;
-        logic after_int;
-        logic after_fp;
-        same_macro = relative_dword[lane][MACRO_FIELD-1:0] == ahead_relative[other][MACRO_FIELD-1:0];
-        same_dword = relative_dword[lane] == ahead_relative[other];
-        after_int = same_macro & ~(same_dword & (load_op | int_rmw_op));
-        after_fp = same_dword | (same_macro & (int_rmw_op | fp_op));
-        ahead_hazard_d[lane][other] = memory_op & ((is_int_rmw & after_int) | (is_fp & after_fp));
+        logic same_row;
+        same_macro = (lane_dword_bank[lane] == bank[BANK_BITS*other +: BANK_BITS])
+                   & (lane_macro[lane] == row[ROW_BITS*other]);
+        same_row = lane_macro_row[lane] == row[ROW_BITS*other + MACRO_BITS +: MACRO_ROW_BITS];
+        ahead_hazard_d[lane][other] = same_macro & (same_row ? ahead_same_dword : ahead_other_dword);
       end
     end
   end
