@@ -30,7 +30,8 @@ module lds_conflict_scan
   input  logic [LANES-1:0][LANES-1:0]       lower_same_bank,
   input  logic [LANES-1:0][LANES-1:0]       load_same_dword,
   input  logic [LANES-1:0][LANES-1:0]       own_hazard,
-  input  logic [LANES-1:0][LANES-1:0]       ahead_hazard,
+  input  logic [LANES-1:0]                  ahead_blocked,
+  output logic [LANES-1:0]                  scan_pending,
 
   // credits
   input  logic                              credit_available,
@@ -62,11 +63,13 @@ module lds_conflict_scan
   logic [LANES-1:0] pending;
 
   // hazard state: lanes granted one cycle ago, macros with an FP32 add
-  // granted one cycle ago, and lanes whose macro had one two cycles ago
+  // granted one cycle ago, and lanes blocked by the last pass of the request
+  // ahead or by an FP32 add to their macro two cycles ago
   logic [LANES-1:0] own_granted;
-  logic [LANES-1:0] ahead_granted;
   logic [MACROS-1:0] fp_macro_last;
   logic [LANES-1:0] far_blocked;
+
+  assign scan_pending = pending;
 
   // select each lane's macro and bank
   logic [LANES-1:0][MACRO_BITS+BANK_BITS-1:0] macro_code;
@@ -99,9 +102,7 @@ module lds_conflict_scan
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      blocked[lane] = (|(own_granted & own_hazard[lane]))
-                    | (|(ahead_granted & ahead_hazard[lane]))
-                    | far_blocked[lane];
+      blocked[lane] = (|(own_granted & own_hazard[lane])) | far_blocked[lane];
     end
   end
 
@@ -212,7 +213,7 @@ module lds_conflict_scan
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (load) begin
-        far_blocked_next[lane] = next_memory & fp_macro_last[next_macro_code[lane]];
+        far_blocked_next[lane] = (next_memory & fp_macro_last[next_macro_code[lane]]) | ahead_blocked[lane];
       end else begin
         far_blocked_next[lane] = is_memory & fp_macro_last[macro_code[lane]];
       end
@@ -222,12 +223,10 @@ module lds_conflict_scan
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       own_granted <= '0;
-      ahead_granted <= '0;
       fp_macro_last <= '0;
       far_blocked <= '0;
     end else begin
       own_granted <= load ? '0 : hazard_grants;
-      ahead_granted <= load ? hazard_grants : '0;
       fp_macro_last <= fp_macro_next;
       far_blocked <= far_blocked_next;
     end

@@ -16,6 +16,9 @@ module lds_request_decode
   input  logic [ADDR_BITS-1:0]              in_base,
   input  logic [LIMIT_BITS-1:0]             in_limit,
 
+  // lanes of the request in the scan that its current pass serves
+  input  logic [LANES-1:0]                  scan_pending,
+
   // head fields that the scan loads with the request
   output logic [LANES-1:0]                  next_active,
   output logic                              next_memory,
@@ -34,11 +37,12 @@ module lds_request_decode
   output logic                              is_lane_move,
   output logic                              is_comparand,
 
-  // lane-pair matrices, [lane][other lane]
+  // lane-pair matrices, [lane][other lane], and head lanes blocked by the
+  // last pass of the request ahead
   output logic [LANES-1:0][LANES-1:0]       lower_same_bank,
   output logic [LANES-1:0][LANES-1:0]       load_same_dword,
   output logic [LANES-1:0][LANES-1:0]       own_hazard,
-  output logic [LANES-1:0][LANES-1:0]       ahead_hazard
+  output logic [LANES-1:0]                  ahead_blocked
 );
 
   localparam int PAIRS = LANES * (LANES - 1) / 2;
@@ -197,21 +201,47 @@ module lds_request_decode
     end
   end
 
-  // Compare lanes of the head with the request ahead, whose dwords are still
-  // in the field registers. A lane move or comparand ahead has neither class
-  // bit set, so its entries stay clear.
-  logic [LANES-1:0][LANES-1:0] ahead_hazard_d;
+  // The request ahead is in its last pass whenever the head is taken, and
+  // that pass grants exactly its pending lanes when it is an integer
+  // read-modify-write or an FP32 add, so no bank holds two of them. Pick the
+  // row of each bank's pending lane from the field registers early in the
+  // cycle, then select it by the head lane's bank while the upper address
+  // bits are still being added. With two pending lanes in a bank the rows are
+  // ORed, but then no head is taken or the choice bits are clear.
+  logic [BANKS-1:0] ahead_bank_pending;
+  logic [BANKS-1:0][ROW_BITS-1:0] ahead_bank_row;
 
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int b = 0; b < BANKS; b++) begin
+      ahead_bank_pending[b] = 1'b0;
+      ahead_bank_row[b] = '0;
       for (int other = 0; other < LANES; other++) begin
-        logic same_macro;
-        logic same_row;
-        same_macro = (lane_dword_bank[lane] == bank[BANK_BITS*other +: BANK_BITS])
-                   & (lane_macro[lane] == row[ROW_BITS*other]);
-        same_row = lane_macro_row[lane] == row[ROW_BITS*other + MACRO_BITS +: MACRO_ROW_BITS];
-        ahead_hazard_d[lane][other] = same_macro & (same_row ? ahead_same_dword : ahead_other_dword);
+        if (scan_pending[other] && bank[BANK_BITS*other +: BANK_BITS] == BANK_BITS'(b)) begin
+          ahead_bank_pending[b] = 1'b1;
+          ahead_bank_row[b] = ahead_bank_row[b] | row[ROW_BITS*other +: ROW_BITS];
+        end
       end
+    end
+  end
+
+  // compare each head lane with the pending lane of its bank
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [ROW_BITS-1:0] ahead_row;
+      logic ahead_pending;
+      logic same_macro;
+      logic same_row;
+      ahead_row = '0;
+      ahead_pending = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (lane_dword_bank[lane] == BANK_BITS'(b)) begin
+          ahead_row = ahead_row | ahead_bank_row[b];
+          ahead_pending = ahead_pending | ahead_bank_pending[b];
+        end
+      end
+      same_macro = ahead_pending & (lane_macro[lane] == ahead_row[0]);
+      same_row = lane_macro_row[lane] == ahead_row[MACRO_BITS +: MACRO_ROW_BITS];
+      ahead_blocked[lane] = same_macro & (same_row ? ahead_same_dword : ahead_other_dword);
     end
   end
 
@@ -259,7 +289,6 @@ module lds_request_decode
     same_bank_q <= same_bank_d;
     load_dword_q <= load_dword_d;
     own_hazard_q <= own_hazard_d;
-    ahead_hazard <= ahead_hazard_d;
   end
 
   // expand the symmetric matrices

@@ -58,7 +58,8 @@ module lds_scan_unit
   logic [LANES-1:0][LANES-1:0] lower_same_bank;
   logic [LANES-1:0][LANES-1:0] load_same_dword;
   logic [LANES-1:0][LANES-1:0] own_hazard;
-  logic [LANES-1:0][LANES-1:0] ahead_hazard;
+  logic [LANES-1:0] ahead_blocked;
+  logic [LANES-1:0] scan_pending;
 
   lds_request_decode u_decode (
     .clk             (clk),
@@ -71,6 +72,7 @@ module lds_scan_unit
     .in_data         (in_data),
     .in_base         (in_base),
     .in_limit        (in_limit),
+    .scan_pending    (scan_pending),
     .next_active     (next_active),
     .next_memory     (next_memory),
     .next_macro_code (next_macro_code),
@@ -88,7 +90,7 @@ module lds_scan_unit
     .lower_same_bank (lower_same_bank),
     .load_same_dword (load_same_dword),
     .own_hazard      (own_hazard),
-    .ahead_hazard    (ahead_hazard)
+    .ahead_blocked   (ahead_blocked)
   );
 
   lds_conflict_scan u_scan (
@@ -115,7 +117,8 @@ module lds_scan_unit
     .lower_same_bank  (lower_same_bank),
     .load_same_dword  (load_same_dword),
     .own_hazard       (own_hazard),
-    .ahead_hazard     (ahead_hazard),
+    .ahead_blocked    (ahead_blocked),
+    .scan_pending     (scan_pending),
     .credit_available (credit_available),
     .credit_take      (credit_take),
     .pass_valid       (pass_valid),
