@@ -36,8 +36,10 @@ module lds_return_merge
   logic [LANES-1:0]                merge_mask;
   logic [TAG_BITS-1:0]             merge_tag;
   logic                            merge_last;
-  logic [LANES*32-1:0]             merge_data;
-  logic [LANES*32-1:0]             slice_or;
+  logic [LANES*32-1:0]             south_merge_data;
+  logic [LANES*32-1:0]             north_merge_data;
+  logic [LANES*32-1:0]             south_or;
+  logic [LANES*32-1:0]             north_or;
 
   // delay the side band
   always_ff @(posedge clk) begin
@@ -59,18 +61,23 @@ module lds_return_merge
     merge_last <= last_delay[DELAY-1];
   end
 
-  // OR the eight slices
+  // OR each row's four slices
+  // Groups 0 to 3 form the south row and 4 to 7 the north row, each with its
+  // own return channel. Merging per row keeps every slice inside its own
+  // channel in this cycle, and the two rows meet in front of the output
+  // register.
   always_comb begin
-    slice_or = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      slice_or = slice_or | slice_data[g];
+    south_or = '0;
+    north_or = '0;
+    for (int g = 0; g < GROUPS / 2; g++) begin
+      south_or = south_or | slice_data[g];
+      north_or = north_or | slice_data[g + GROUPS / 2];
     end
   end
 
-  // Keep the OR alone in front of the merge register, because the slices
-  // cross about 840 um of return channel in this cycle.
   always_ff @(posedge clk) begin
-    merge_data <= slice_or;
+    south_merge_data <= south_or;
+    north_merge_data <= north_or;
   end
 
   // drive the return pins, side band zero when idle
@@ -88,8 +95,9 @@ module lds_return_merge
     end
   end
 
+  // join the rows
   always_ff @(posedge clk) begin
-    ret_data <= merge_data;
+    ret_data <= south_merge_data | north_merge_data;
   end
 
 endmodule
