@@ -39,12 +39,10 @@ module lds_input_stage
   output logic [ADDR_BITS-1:0]         table_base,
   output logic [LIMIT_BITS-1:0]        table_limit,
 
-  // slot table entries of the next head's candidates
+  // slot table entry of the pin register's slot
   output logic [SLOT_BITS-1:0]         pin_slot,
   input  logic [ADDR_BITS-1:0]         pin_base,
   input  logic [LIMIT_BITS-1:0]        pin_limit,
-  input  logic [ADDR_BITS-1:0]         request_base,
-  input  logic [LIMIT_BITS-1:0]        request_limit,
 
   // head of the buffer towards decode
   output logic                         in_valid,
@@ -75,11 +73,6 @@ module lds_input_stage
   logic                       pin_clock;
   logic                       hold_clock;
   logic [SLOT_BITS-1:0]       head_slot;
-  logic                       next_from_pin;
-  logic                       next_from_request;
-  logic                       head_table_clock;
-  logic [ADDR_BITS-1:0]       request_base_written;
-  logic [LIMIT_BITS-1:0]      request_limit_written;
 
   logic [OP_BITS-1:0]         pin_op;
   logic [TAG_BITS-1:0]        pin_tag;
@@ -93,6 +86,8 @@ module lds_input_stage
   logic [LANES-1:0]           hold_mask;
   logic [LANES*ADDR_BITS-1:0] hold_addr;
   logic [LANES*32-1:0]        hold_data;
+  logic [ADDR_BITS-1:0]       hold_base;
+  logic [LIMIT_BITS-1:0]      hold_limit;
 
   // Gate the ready register with the reset pin as well, so that no transfer
   // is taken at an edge where rst_n is low. This makes req_ready the one top
@@ -117,7 +112,10 @@ module lds_input_stage
     pin_data <= req_data;
   end
 
-  // move a stalled head aside when the next transfer arrives
+  // Move a stalled head aside when the next transfer arrives, with its slot
+  // table entry. Only a configuration at the head writes the table, and it
+  // retires at once and never moves aside, so the entry read here stays
+  // valid while the transfer waits.
   lds_clock_gate u_hold_gate (
     .clk       (clk),
     .enable    (accept & pin_valid & ~hold_valid),
@@ -132,6 +130,8 @@ module lds_input_stage
     hold_mask <= pin_mask;
     hold_addr <= pin_addr;
     hold_data <= pin_data;
+    hold_base <= pin_base;
+    hold_limit <= pin_limit;
   end
 
   // Copy the head select once per lane pair and once for the control fields.
@@ -152,6 +152,8 @@ module lds_input_stage
   assign head_slot = control_from_hold ? hold_slot : pin_slot;
   assign in_tag = control_from_hold ? hold_tag : pin_tag;
   assign in_mask = control_from_hold ? hold_mask : pin_mask;
+  assign in_base = control_from_hold ? hold_base : pin_base;
+  assign in_limit = control_from_hold ? hold_limit : pin_limit;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_select
     logic from_hold;
@@ -196,46 +198,6 @@ module lds_input_stage
       pin_fresh <= accept;
       pin_valid <= pin_valid_next;
       hold_valid <= hold_valid_next;
-    end
-  end
-
-  // Look up the head's base and limit one cycle early and register them, so
-  // the table read stays out of the decode cycle. Only a configuration at the
-  // head writes the table, and it retires at once. It never waits in hold, so
-  // only a transfer taken from the pins can need the value written now.
-  assign next_from_pin = hold_valid & consume;
-  assign next_from_request = ~hold_valid & (consume | ~pin_valid) & accept;
-
-  // forward a table write made at this edge
-  always_comb begin
-    request_base_written = request_base;
-    request_limit_written = request_limit;
-    if (table_write_valid && table_write_slot == req_slot) begin
-      if (table_write_base) begin
-        request_base_written = table_base;
-      end
-      if (table_write_limit) begin
-        request_limit_written = table_limit;
-      end
-    end
-  end
-
-  lds_clock_gate u_head_table_gate (
-    .clk       (clk),
-    .enable    (next_from_pin | next_from_request),
-    .scan_en   (scan_en),
-    .gated_clk (head_table_clock)
-  );
-
-  // Select by hold_valid and leave consume to the gate, because consume
-  // comes late from the scan loop.
-  always_ff @(posedge head_table_clock) begin
-    if (hold_valid) begin
-      in_base <= pin_base;
-      in_limit <= pin_limit;
-    end else begin
-      in_base <= request_base_written;
-      in_limit <= request_limit_written;
     end
   end
 

@@ -15,13 +15,10 @@ module lds_slot_table
   input  logic [ADDR_BITS-1:0]  base_value,
   input  logic [LIMIT_BITS-1:0] limit_value,
 
-  // read ports for the next head
+  // read port for the pin register's slot
   input  logic [SLOT_BITS-1:0]  pin_slot,
   output logic [ADDR_BITS-1:0]  pin_base,
-  output logic [LIMIT_BITS-1:0] pin_limit,
-  input  logic [SLOT_BITS-1:0]  request_slot,
-  output logic [ADDR_BITS-1:0]  request_base,
-  output logic [LIMIT_BITS-1:0] request_limit
+  output logic [LIMIT_BITS-1:0] pin_limit
 );
 
   logic [SLOTS-1:0][ADDR_BITS-1:0]  base_table;
@@ -71,10 +68,8 @@ module lds_slot_table
     assign limit_table[s] = limit;
   end
 
-  // look up both candidates for the next head
+  // look up the entry
   assign pin_base = base_table[pin_slot];
   assign pin_limit = limit_table[pin_slot];
-  assign request_base = base_table[request_slot];
-  assign request_limit = limit_table[request_slot];
 
 endmodule

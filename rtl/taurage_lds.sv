@@ -64,8 +64,6 @@ module taurage_lds
   logic [SLOT_BITS-1:0]            pin_slot;
   logic [ADDR_BITS-1:0]            pin_base;
   logic [LIMIT_BITS-1:0]           pin_limit;
-  logic [ADDR_BITS-1:0]            request_base;
-  logic [LIMIT_BITS-1:0]           request_limit;
 
   logic                            credit_available;
   logic                            credit_take;
@@ -126,8 +124,6 @@ module taurage_lds
     .pin_slot          (pin_slot),
     .pin_base          (pin_base),
     .pin_limit         (pin_limit),
-    .request_base      (request_base),
-    .request_limit     (request_limit),
     .in_valid          (in_valid),
     .in_ready          (in_ready),
     .in_op             (in_op),
@@ -152,10 +148,7 @@ module taurage_lds
     .limit_value   (table_limit),
     .pin_slot      (pin_slot),
     .pin_base      (pin_base),
-    .pin_limit     (pin_limit),
-    .request_slot  (req_slot),
-    .request_base  (request_base),
-    .request_limit (request_limit)
+    .pin_limit     (pin_limit)
   );
 
   // barrier

@@ -47,8 +47,6 @@ module tb_lds_input_stage;
   logic [SLOT_BITS-1:0]         pin_slot;
   logic [ADDR_BITS-1:0]         pin_base;
   logic [LIMIT_BITS-1:0]        pin_limit;
-  logic [ADDR_BITS-1:0]         request_base;
-  logic [LIMIT_BITS-1:0]        request_limit;
   logic [TAG_BITS-1:0]          in_tag;
   logic [LANES-1:0]             in_mask;
   logic [LANES*ADDR_BITS-1:0]   in_addr;
@@ -97,8 +95,6 @@ module tb_lds_input_stage;
     .pin_slot          (pin_slot),
     .pin_base          (pin_base),
     .pin_limit         (pin_limit),
-    .request_base      (request_base),
-    .request_limit     (request_limit),
     .in_tag            (in_tag),
     .in_base           (in_base),
     .in_limit          (in_limit),
@@ -119,10 +115,7 @@ module tb_lds_input_stage;
     .limit_value   (table_limit),
     .pin_slot      (pin_slot),
     .pin_base      (pin_base),
-    .pin_limit     (pin_limit),
-    .request_slot  (req_slot),
-    .request_base  (request_base),
-    .request_limit (request_limit)
+    .pin_limit     (pin_limit)
   );
 
   always #5 clk = ~clk;
