@@ -907,7 +907,8 @@ module lds_tb;
     end
     receiver_arrivals.delete();
     credit_burst_left = 0;
-    credit_next = credit_in_reset;
+    // Drop ret_credit before the last reset edge, so that it is never sampled at the first edge with rst_n high
+    credit_next = credit_in_reset && reset_edges < RESET_LENGTH - 1;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1091,7 +1092,7 @@ module lds_tb;
   endtask
 
   function automatic int last_tag();
-    return int'(TAG_BITS'(next_tag - 1));
+    return (next_tag - 1) % (1 << TAG_BITS);
   endfunction
 
   function automatic request_t config_request(int slot, int base, int limit, int waves, logic [2:0] fields);
@@ -1175,6 +1176,13 @@ module lds_tb;
   // Starve the LDS of credits: exactly 16 transfers may come, no more
   task automatic credit_audit(string label);
     int start;
+    int waited;
+    waited = 0;
+    while (receiver_arrivals.size() != 0 && waited < 2000) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    wait_cycles(12);
     credit_hold = 1;
     start = transfers_received;
     /* verilator unroll_disable */
@@ -1747,6 +1755,9 @@ module lds_tb;
     end
     request.expect_passes = 4;
     send(request);
+
+    // let the byte stores' hazard on macro 0 expire before the halfword pass count
+    wait_idle();
     request = make_request(OP_STORE_B16, 0, '1);
     /* verilator unroll_disable */
     for (int i = 0; i < LANES; i++) begin
@@ -2338,12 +2349,12 @@ module lds_tb;
       endcase
     end
     wait_cycles(30);
-    accepted_before = requests_accepted;
+    accepted_before = expected_queue.size();
     request_queue.delete();
 
     // case: the receiver is reset with the LDS and returns no credit for old transfers
     apply_reset(RESET_LENGTH);
-    progress($sformatf("reset after %0d requests, %0d still outstanding before it", accepted_before, expected_queue.size()));
+    progress($sformatf("reset with %0d requests outstanding", accepted_before));
     set_receiver(0, 1, 0);
     schedule_arrival(cycle + 2, 2);
     schedule_arrival(cycle + 3, 2);
@@ -2373,7 +2384,8 @@ module lds_tb;
     wait_cycles(20);
     wait_idle();
     if (!accept_edge_of_tag.exists(first_tag) || accept_edge_of_tag[first_tag] > reset_end_edge + 2) begin
-      fail($sformatf("first request after reset not accepted by %0d", reset_end_edge + 2));
+      fail($sformatf("first request after reset accepted at %0d, expected by %0d",
+                     accept_edge_of_tag.exists(first_tag) ? accept_edge_of_tag[first_tag] : -1, reset_end_edge + 2));
     end
 
     // a configuration as the very first access, then arrivals against it
