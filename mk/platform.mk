@@ -17,6 +17,7 @@ VT_LIST = LVT RVT SLVT
 SRAM_LIB = $(LIB_DIR)/fakeram7_256x32.lib
 SLOW_LIBS = $(foreach vt,$(VT_LIST),$(call cell_libs,$(vt),SS)) $(SRAM_LIB)
 FAST_LIBS = $(foreach vt,$(VT_LIST),$(call cell_libs,$(vt),FF)) $(SRAM_LIB)
+TYPICAL_LIBS = $(foreach vt,$(VT_LIST),$(call cell_libs,$(vt),TT)) $(SRAM_LIB)
 
 TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS = $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -30,4 +31,4 @@ RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # swapped for an SDFH cell after the floorplan.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
 
-export PLATFORM_DIR TECH_LEF CELL_LEFS SRAM_LEF SLOW_LIBS FAST_LIBS RC_RULES DONT_USE
+export PLATFORM_DIR TECH_LEF CELL_LEFS SRAM_LEF SLOW_LIBS FAST_LIBS TYPICAL_LIBS RC_RULES DONT_USE
