@@ -104,9 +104,12 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
 	@echo "== clock tree of $*"
 	@$(call layout,$*,cts,$(@D))
 
-$(BUILD)/%/final.def $(BUILD)/%/final.odb: $(BUILD)/%/route.stamp
+$(BUILD)/%/final.odb: $(BUILD)/%/route.stamp
 	@echo "== routing of $*"
 	@$(call layout,$*,route,$(@D))
+
+# The routing stage writes the DEF just after the database
+$(BUILD)/%/final.def: $(BUILD)/%/final.odb ;
 
 # Stream the routed layout with the cells' own layouts
 CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -7,8 +7,10 @@ foreach lef $::env(CELL_LEFS) {
 read_lef $::env(SRAM_LEF)
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros, without the rails and straps over them
+# Draw cells and macros, and the wires only where asked, since on a placed
+# design the rails and straps would hide the cells
+set layers [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
 save_image -width $::env(PICTURE_WIDTH) \
-    -display_option {Layers/* false} \
+    -display_option [list Layers/* $layers] \
     -display_option {Instances/* true} \
     $::env(PICTURE_FILE)

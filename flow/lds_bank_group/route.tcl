@@ -1,0 +1,91 @@
+# Bank group routing
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/lds_bank_group/settings.tcl
+set timing_corners $repair_corners
+source $flow_dir/common/platform.tcl
+source $flow_dir/common/report.tcl
+set build $::env(BUILD_DIR)
+
+read_db $build/cts.odb
+set ::clock_tree_built 1
+source $flow_dir/common/timing.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clock_layer-$max_routing_layer
+
+# Route globally, and stop on any overflow
+global_route -congestion_report_file $build/route_congestion.rpt -verbose
+
+# Repair on the global routes
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -setup
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+unset_path_exceptions -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
+global_connect
+
+# Route the repaired nets again
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max > $build/groute_wns.rpt
+report_tns >> $build/groute_wns.rpt
+report_worst_slack -min >> $build/groute_wns.rpt
+
+# Repair antennas. The kit's LEF states no antenna rules, so the check is
+# expected to find nothing.
+set antennas [check_antennas -report_file $build/groute_antennas.rpt]
+if {$antennas} {
+    error "route: $antennas antenna violations, and the kit has no diode cell"
+}
+
+# Route in detail
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+detailed_route -check_only -output_drc $build/route_drc.rpt
+set stream [open $build/route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $stream]]
+close $stream
+puts "route: $violations violations after detailed routing"
+
+# Fill the rows
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Save the routed design before extraction
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# Time on extracted parasitics at both corners
+extract_parasitics -ext_model_file $::env(RC_RULES)
+write_spef $build/final.spef
+read_spef $build/final.spef
+report_clock_latency > $build/route_latency.rpt
+report_clock_skew >> $build/route_latency.rpt
+report_worst_slack -max > $build/route_wns.rpt
+report_tns >> $build/route_wns.rpt
+report_worst_slack -min >> $build/route_wns.rpt
+report_tns -min >> $build/route_wns.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} \
+    -digits 1 > $build/route_paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $build/route_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/route_electrical.rpt
+report_design_area > $build/route_area.rpt
+report_vt_mix $build/route_vt.rpt
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+if {$violations} {
+    error "route: $violations router violations remain"
+}
