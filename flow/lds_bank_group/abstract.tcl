@@ -3,11 +3,11 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/lds_bank_group/settings.tcl
 set corner $::env(CORNER)
-set timing_libs [expr {$corner eq "fast" ? $::env(FAST_LIBS) : $::env(SLOW_LIBS)}]
+set timing_libs $::env([string toupper $corner]_LIBS)
 source $flow_dir/common/platform.tcl
 set build $::env(BUILD_DIR)
 
-read_db $build/placed.odb
+read_db $build/final.odb
 
 # Drop the port drivers from the constraints. A driving cell would be counted
 # into every arc of the model, and the top adds its own drivers.
@@ -22,10 +22,17 @@ foreach line $lines {
 }
 close $stream
 
-# Time the placed design with this corner's libraries
+# Time the routed design with this corner's libraries alone, so that the
+# model takes this corner's clock-to-output and not the slow one's
+set ::clock_tree_built 1
 read_sdc $build/abstract.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(RC_RULES)
+write_spef $build/abstract_$corner.spef
+read_spef $build/abstract_$corner.spef
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
 
 # Write the timing model, and the LEF from the slow session only
 write_timing_model -library_name lds_bank_group_$corner -cell_name lds_bank_group \
