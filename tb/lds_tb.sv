@@ -8,7 +8,7 @@ module lds_tb;
   // bench constants
   localparam int READ_LATENCY = 8;
   localparam int RESET_LENGTH = 16;
-  localparam int RESET_SETTLE = 5;
+  localparam int RESET_SETTLE = 3;
   localparam int ERROR_LIMIT = 20;
   localparam int HANG_CYCLES = 400;
   localparam int RECEIVER_DEPTH = 16;
