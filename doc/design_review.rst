@@ -131,10 +131,12 @@ the architecture is reviewed the same way and added here.
        lasts.
      - testbench runs credits and reset
    * - 2.2
-     - A configuration writes a slot's wave count while an arrival for that
-       slot is counted at the same edge. The arrival can complete the
-       barrier against the old count after the new one is written, or leave
-       a stale count that releases the next barrier early.
+     - A load waits in the scan for credits, and a configuration that
+       raises slot 3's wave count from 2 to 4 is accepted behind it. If the
+       count took effect only when the configuration left the request
+       pipeline, two early arrivals of the new waves would be compared with
+       the old count and release the barrier with two waves missing. An
+       arrival at the same edge as the write is a second form of the case.
      - medium
      - The wave count is written at edge 1 after acceptance, whatever the
        scan is doing, and clears the slot's arrivals. An arrival counted at
