@@ -360,9 +360,13 @@ be pipelined and must close in one cycle. The period leaves 990 - 50 - 30 -
 29.7 = 880 ps of logic, and 843 ps at 0.952 ns. At about 38 ps per LVT cell
 level with local wiring at the slow corner (estimate), that is 23 levels, or
 22 at 0.952 ns. The loop compares no addresses. Lane-pair matrices (same bank,
-same macro, same dword, and the hazard pairs) are registered at edge 1, within
-the request and against the request ahead, and the loop only ANDs and ORs this
-cycle's grants with them and with registered blocked bits. That keeps it near
+same macro, same dword, and the hazard pairs) are registered at edge 1 within
+the request. Against the request ahead, decode registers one blocked bit per
+lane instead of a matrix. A request enters the scan only in the last pass of
+the one ahead, and a read-modify-write or FP32 add grants in that pass exactly
+the lanes still pending, at most one per bank, so decode compares each lane
+with the pending row of its own bank. The loop only ANDs and ORs this cycle's
+grants with these bits and with registered blocked bits. That keeps it near
 19 levels, leaving three or four levels for the fanout of the grants across 32
 banks. A loop that compared rows inside the cycle would need about 29 levels,
 which misses by about 220 ps.
