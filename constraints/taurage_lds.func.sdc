@@ -12,6 +12,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Hold every output edge to 100 ps. The receiving blocks time these ports as
+# if a buffer drove them, and without a limit the repair leaves an output on
+# the slow edge of its register's wire.
+set_max_transition 100 [all_outputs]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
