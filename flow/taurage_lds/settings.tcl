@@ -18,6 +18,7 @@ set spine_density 10
 set pin_keepout 2.16
 set pin_layers {M4 M6}
 set port_band 12.0
+set merge_width 15.0
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set min_routing_layer M2
@@ -53,4 +54,4 @@ set feed_height 1.0
 set place_density 0.60
 set repeater_distance 120
 set repair_share 10
-set congestion_iterations 10
+set congestion_iterations 50
