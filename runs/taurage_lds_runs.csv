@@ -9,3 +9,5 @@ top-place-07,2026-12-23,,taurage_lds,place,-0.052,-10.128,-0.004,29824,,,
 top-place-08,2026-12-23,,taurage_lds,place,-0.066,-15.330,-0.007,11091,,20713,171122
 top-place-09,2026-12-23,,taurage_lds,place,,,,,,,
 top-place-10,2026-12-23,29fb5d6,taurage_lds,place,-0.053,-0.803,-0.007,9300,,20319,170350
+top-place-11,2026-12-23,,taurage_lds,place,-0.450,-393.229,-0.007,394463,,21940,189166
+top-place-12,2026-12-23,c6ba715,taurage_lds,place,-0.501,-404.290,-0.007,373925,,21266,186243
