@@ -41,6 +41,10 @@ $(TOP_BUILD)/placed.stamp: $(TOP_BUILD)/pdn.odb FORCE
 	@$(STAMP) $@ $< flow/taurage_lds/place.tcl $(TOP_FLOW) $(TOP_VIEWS) \
 		constraints/taurage_lds.func.sdc $(PLATFORM_VALUES)
 
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/placed.odb FORCE
+	@$(STAMP) $@ $< flow/taurage_lds/cts.tcl $(TOP_FLOW) $(TOP_VIEWS) \
+		constraints/taurage_lds.func.sdc $(PLATFORM_VALUES)
+
 # Picture of the placed top. It is drawn at three times its final width,
 # because cells narrower than a pixel are not drawn, then scaled down and cut
 # to a few colours to keep it small.
