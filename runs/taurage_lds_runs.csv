@@ -11,3 +11,4 @@ top-place-09,2026-12-23,,taurage_lds,place,,,,,,,
 top-place-10,2026-12-23,29fb5d6,taurage_lds,place,-0.053,-0.803,-0.007,9300,,20319,170350
 top-place-11,2026-12-23,,taurage_lds,place,-0.450,-393.229,-0.007,394463,,21940,189166
 top-place-12,2026-12-23,c6ba715,taurage_lds,place,-0.501,-404.290,-0.007,373925,,21266,186243
+top-cts-01,2026-12-23,cb5ba69,taurage_lds,cts,-0.479,-518.508,0.016,,,117188,
