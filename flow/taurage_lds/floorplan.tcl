@@ -78,9 +78,10 @@ set channel [expr {$column_pitch - $partition_width}]
 puts [format "floorplan: spine %.3f to %.3f um, channels %.3f um, return channels %.3f and %.3f um" \
     $spine_bottom $spine_top $channel $south_y [expr {$die_height - $north_y - $partition_height}]]
 
-# Keep the return band's density down. The two rows' merged slices climb
-# to the merge registers at mid-height through this band on M5 and M7, and
-# the vias down to the cells under it would otherwise take its tracks.
+# Keep the return band's density down. Each row's merged bits climb from
+# its merge registers to the output registers of the other half of the
+# return pins through this band on M5 and M7, and the vias down to the
+# cells under it would otherwise take its tracks.
 set band_west [expr {($strip_width - $band_width) / 2}]
 set band_east [expr {$band_west + $band_width}]
 create_blockage -region [list $band_west $south_y $band_east $spine_bottom] -max_density $band_density
