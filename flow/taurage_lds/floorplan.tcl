@@ -234,38 +234,6 @@ foreach inst $port_cells {
 }
 puts "floorplan: [llength $port_cells] port registers and inverters fenced within $port_band um of the west edge"
 
-# Keep each row's merge registers at the west end of its own return channel,
-# so that its slices are ORed inside that channel and only the merged bits
-# climb the strip to the output registers. The region is kept to about
-# twice the registers' area, because the placer keeps other cells out of it,
-# and a wider one pushed the front end further east along the channels.
-set merge_east [expr {$west_x + $merge_width}]
-set north_top [expr {$north_y + $partition_height}]
-foreach row {south north} bottom [list $core_margin [expr {$north_top + $pin_keepout}]] \
-    top [list [expr {$south_y - $pin_keepout}] [expr {$die_height - $core_margin}]] {
-    set region [odb::dbRegion_create $block ${row}_merge]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {round($west_x * $dbu)}] [expr {round($bottom * $dbu)}] \
-        [expr {round($merge_east * $dbu)}] [expr {round($top * $dbu)}]
-    set group [odb::dbGroup_create $region ${row}_merge]
-    set area 0.0
-    set count 0
-    foreach inst [$block getInsts] {
-        if {[string match "u_return.${row}_merge_data*" [$inst getName]]} {
-            $group addInst $inst
-            set master [$inst getMaster]
-            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-            incr count
-        }
-    }
-    if {!$count} {
-        error "floorplan: no ${row} merge registers found"
-    }
-    set share [expr {100.0 * $area / (($merge_east - $west_x) * ($top - $bottom))}]
-    puts [format "floorplan: %d %s merge registers (%.0f um2) in x %.1f to %.1f, y %.1f to %.1f, %.0f%% of the region" \
-        $count $row $area $west_x $merge_east $bottom $top $share]
-}
-
 # Report and save
 set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
 set free_area [expr {$core_area - [llength $partitions] * $partition_width * $partition_height}]

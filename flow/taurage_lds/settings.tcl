@@ -18,7 +18,6 @@ set spine_density 10
 set pin_keepout 2.16
 set pin_layers {M4 M6}
 set port_band 12.0
-set merge_width 15.0
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set min_routing_layer M2
