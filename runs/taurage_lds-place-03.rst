@@ -1,7 +1,7 @@
 Top, return merged per row
 ==========================
 
-Runs ``top-place-11`` and ``top-place-12`` place the top after the return
+Runs ``top-place-11`` to ``top-place-13`` place the top after the return
 merge was split by row. Groups 0 to 3 are ORed into ``south_merge_data`` and
 groups 4 to 7 into ``north_merge_data`` at edge 6, and ``ret_data`` takes the
 OR of the two at edge 7, so that no slice leaves its own return channel in
@@ -11,7 +11,7 @@ so the cross-level figures are estimates.
 
 Both runs use the RTL of commit ``2ca9622``, which also holds two changes to
 the decode and the scan loop. Its synthesized top has 66,633 cells and 12,289
-flops, against 71,180 and 11,265 in run 10. The two runs are therefore
+flops, against 71,180 and 11,265 in run 10. The three runs are therefore
 compared with each other directly, and with run 10 only for the return.
 
 Changes
@@ -26,6 +26,7 @@ Changes
   That message is gone in both runs.
 * The trial global route may take 50 rounds instead of 10. Overflow is
   compared at round 10 below.
+* Run 13 is run 12 without the regions, which the flow has dropped since.
 
 Results
 -------
@@ -37,6 +38,7 @@ Run            Merge     WNS (ps)   TNS (ns)    Return       Overflow at  Placed
 top-place-10   none      -52.8      -0.803      -1.7         9,300        170,350
 top-place-11   40 um     -450.3     -393.2      -10.4        394,463      189,166
 top-place-12   15 um     -501.1     -404.3      +46.6        373,925      186,243
+top-place-13   none      -1.4       -0.001      +156.6       27,294       166,300
 =============  ========  =========  ==========  ===========  ===========  =========
 
 Placed cells are the top's own without the 12,395 taps. Run 11's global
@@ -85,9 +87,46 @@ both of them::
 
 Narrowing the region from 40 to 15 um gave the front end back the west end
 of each channel and changed little (-450 to -501 ps, 394,463 to 373,925
-tracks). The regions are therefore not the main cause. The cause is not
-settled, because no run of this netlist without the regions was made. The
-scan loop's new paths from ``own_hazard_q`` are the first suspect.
+tracks).
+
+Without the regions (run 13)
+----------------------------
+
+Run 13 places the same netlist with the same settings and no merge
+regions. Global placement ends at round 275 instead of 350 to 454, with a
+wire length of 4.44 m instead of 5.38 to 5.47 m, and the front end stays in
+the strip and along the partition edges. The slack at placement is -1.4 ps,
+on ``u_scan.u_decode.bank[116]`` to ``u_scan.u_scan.far_blocked[26]``, and
+the 32 ``pending`` registers lie within x = 27 to 173 um, y = 76 to 232 um.
+The regions, not the netlist, caused the 0.5 ns miss. Every cross-level path
+meets:
+
+==========  ==============  ===========
+Partition   Broadcast (ps)  Return (ps)
+==========  ==============  ===========
+u_group0    +151.6          +363.0
+u_group1    +237.3          +573.2
+u_group2    +103.6          +435.3
+u_group3    +22.7           +225.4
+u_group4    +134.8          +334.2
+u_group5    +240.1          +559.9
+u_group6    +81.1           +346.7
+u_group7    +29.6           +156.6
+==========  ==============  ===========
+
+Without guidance the placer spreads the merge registers to the middle of
+their paths, as in run 10, but each row's registers stay in its own
+channel: the south ones at a median of x = 357 um, y = 50 um, the north
+ones at x = 347 um, y = 302 um. The trial global route still falls by a
+quarter a round when it stops at round 10 (36,113 to 27,294 tracks). Of
+that overflow, 71% is in the return channels, 54% of it vertical, and most
+lies between x = 300 and 400 um, where the merge registers stand. On the
+global routes the worst slack is -810 ps (``pass_served[18]``).
+
+The next step is to hold the merge registers west without a region, for
+example by leaving registers unspread in timing-driven placement
+(``-skip_register_spreading``), and to let the global route run its 50
+rounds.
 
 Congestion
 ----------
@@ -103,7 +142,8 @@ times its routing target.
 Early sign-off
 --------------
 
-The early sign-off run on run 12's placed DEF passes lock, placement (taps,
+The early sign-off run on run 12's placed DEF, with the same constraints
+as run 13, passes lock, placement (taps,
 by all 186,243 cells), sdc, constrained and exceptions in both modes, which
 is its best verdict::
 
@@ -116,6 +156,6 @@ is its best verdict::
 Not checked
 -----------
 
-Clock tree, routing, hold at the fast corner and scan shift timing were not
-run. The placement picture in doc/images was not renewed, because neither
-run improved on run 10.
+Routing, hold at the fast corner and scan shift timing were not run. The
+early sign-off was not repeated on run 13's DEF. The placement picture in
+doc/images now shows run 13.

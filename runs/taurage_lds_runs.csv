@@ -12,3 +12,4 @@ top-place-10,2026-12-23,29fb5d6,taurage_lds,place,-0.053,-0.803,-0.007,9300,,203
 top-place-11,2026-12-23,,taurage_lds,place,-0.450,-393.229,-0.007,394463,,21940,189166
 top-place-12,2026-12-23,c6ba715,taurage_lds,place,-0.501,-404.290,-0.007,373925,,21266,186243
 top-cts-01,2026-12-23,cb5ba69,taurage_lds,cts,-0.479,-518.508,0.016,,,117188,
+top-place-13,2026-12-23,7ad6819,taurage_lds,place,-0.001,-0.001,-0.007,27294,,20346,166300
