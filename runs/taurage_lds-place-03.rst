@@ -123,6 +123,11 @@ that overflow, 71% is in the return channels, 54% of it vertical, and most
 lies between x = 300 and 400 um, where the merge registers stand. On the
 global routes the worst slack is -810 ps (``pass_served[18]``).
 
+More rounds alone do not clear it. A global route of up to 50 rounds on
+run 13's placement, in a session of its own and without the repair's slack
+weights, stood at 122,501 tracks at round 10 and ended at round 22 with
+48,094 tracks over, worst at (384.2, 288.4) um at 646%.
+
 The next step is to hold the merge registers west without a region, for
 example by leaving registers unspread in timing-driven placement
 (``-skip_register_spreading``), and to let the global route run its 50
@@ -157,5 +162,7 @@ Not checked
 -----------
 
 Routing, hold at the fast corner and scan shift timing were not run. The
-early sign-off was not repeated on run 13's DEF. The placement picture in
+early sign-off on run 13's DEF stopped before any check with ``SIGNOFF
+ERROR: there are two lists of open items, tb/pending and signoff/pending;
+keep one``, so it stands unchecked on that DEF. The placement picture in
 doc/images now shows run 13.
