@@ -81,11 +81,11 @@ $(BUILD)/%/placed.stamp: $(BUILD)/%/pdn.odb FORCE
 		constraints/$*.func.sdc $(PLATFORM_VALUES)
 
 $(BUILD)/%/cts.stamp: $(BUILD)/%/placed.odb FORCE
-	@$(STAMP) $@ $< flow/$*/cts.tcl flow/$*/settings.tcl $(FLOW_COMMON) flow/common/clock.tcl flow/common/report.tcl \
+	@$(STAMP) $@ $< flow/$*/cts.tcl flow/$*/settings.tcl $(FLOW_COMMON) flow/common/clock.tcl flow/common/report.tcl flow/common/repair.tcl \
 		constraints/$*.func.sdc $(PLATFORM_VALUES) --value "fast_libs=$(FAST_LIBS)"
 
 $(BUILD)/%/route.stamp: $(BUILD)/%/cts.odb FORCE
-	@$(STAMP) $@ $< flow/$*/route.tcl flow/$*/settings.tcl $(FLOW_COMMON) flow/common/report.tcl \
+	@$(STAMP) $@ $< flow/$*/route.tcl flow/$*/settings.tcl $(FLOW_COMMON) flow/common/report.tcl flow/common/repair.tcl \
 		constraints/$*.func.sdc $(PLATFORM_VALUES) --value "fast_libs=$(FAST_LIBS)"
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp

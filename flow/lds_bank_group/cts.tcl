@@ -6,6 +6,7 @@ set timing_corners $repair_corners
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/clock.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/repair.tcl
 set build $::env(BUILD_DIR)
 
 read_db $build/placed.odb
@@ -39,23 +40,20 @@ report_clock_latency > $build/cts_latency.rpt
 report_worst_slack -max
 report_worst_slack -min
 
+# Buffer the inputs that reach logic directly
+buffer_logic_inputs $input_buffer
+
 # Repair setup, then hold with a margin for the top and for the macros
 repair_timing -setup
 detailed_placement
 
-# Time the scan shift paths for hold too. scan_en itself is cut, because
-# neither mode times it.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+# Repair hold in both modes. Every pass input needs about 40 ps at the slow
+# corner, because its minimum delay is zero against the mean register
+# arrival and the derates split the two clock paths.
+repair_hold_both_modes $hold_margin $hold_cells
 
-# Allow the delay cells for hold alone. Every pass input needs about 40 ps
-# at the slow corner, because its minimum delay is zero against the mean
-# register arrival and the derates split the two clock paths.
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
-unset_path_exceptions -from [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_en]
+# Buffer the scan enable tree, which case analysis keeps out of repair
+repair_design -case_ports
 
 # Legalize and check
 global_connect

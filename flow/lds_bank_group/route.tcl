@@ -5,6 +5,7 @@ source $flow_dir/lds_bank_group/settings.tcl
 set timing_corners $repair_corners
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/repair.tcl
 set build $::env(BUILD_DIR)
 
 read_db $build/cts.odb
@@ -22,13 +23,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
-unset_path_exceptions -from [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_en]
+repair_hold_both_modes $route_hold_margin $hold_cells
 global_connect
 
 # Route the repaired nets again

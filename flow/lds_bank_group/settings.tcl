@@ -43,9 +43,12 @@ set clock_wire_layer M5
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 25
 set hold_margin 5
+set input_buffer BUFx2_ASAP7_75t_R
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# Routing
+# Routing. Hold is repaired with more margin on the global routes, because
+# the routed clock nets left three pass inputs 9 ps short of the margin.
+set route_hold_margin 12
 set fill_cells {}
 foreach vt {L R SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
