@@ -2,7 +2,7 @@
 
 CI_OUT = $(BUILD)/ci
 CI_LEVELS = lds_bank_group taurage_lds
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 UNIT_BENCHES = alu group top scan
 
 .PHONY: ci ci-model ci-units ci-function ci-flow ci-early
@@ -29,12 +29,14 @@ ci-function:
 		signoff run signoff/$$level.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/$$level-function || exit 1; \
 	done
 
-# Layout flow at full size, as far as it goes
+# Layout flow at full size, as far as each level goes
+# The partition is routed to GDS; the top stops at placement until its clock
+# tree and routing exist. Each level's slack is gated at its last stage.
 ci-flow:
 	@echo "== layout flow"
-	$(MAKE) place-lds_bank_group check-floorplan place-taurage_lds
-	$(PYTHON) scripts/check_slack.py --level lds_bank_group --stage place --checks setup \
-		--report $(BUILD)/lds_bank_group/place_wns.rpt
+	$(MAKE) route-lds_bank_group abstract check-floorplan place-taurage_lds
+	$(PYTHON) scripts/check_slack.py --level lds_bank_group --stage route --checks setup,hold \
+		--report $(BUILD)/lds_bank_group/route_wns.rpt
 	$(PYTHON) scripts/check_slack.py --level taurage_lds --stage place --checks setup \
 		--report $(BUILD)/taurage_lds/place_wns.rpt
 
