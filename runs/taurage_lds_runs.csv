@@ -1,16 +1,0 @@
-run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
-top-place-01,2026-12-23,,taurage_lds,place,-0.367,-201.468,-0.007,106892,,19706,175456
-top-place-02,2026-12-23,9c30142,taurage_lds,place,-0.442,-344.419,-0.007,159645,,16790,148384
-top-place-03,2026-12-23,,taurage_lds,place,,,,,,,
-top-place-04,2026-12-23,5739139,taurage_lds,place,-0.050,-2.919,-0.007,181750,,21272,178249
-top-place-05,2026-12-23,,taurage_lds,place,0.037,0.000,-0.007,19395,,21025,175189
-top-place-06,2026-12-23,,taurage_lds,place,-0.562,-998.898,,,,,
-top-place-07,2026-12-23,,taurage_lds,place,-0.052,-10.128,-0.004,29824,,,
-top-place-08,2026-12-23,,taurage_lds,place,-0.066,-15.330,-0.007,11091,,20713,171122
-top-place-09,2026-12-23,,taurage_lds,place,,,,,,,
-top-place-10,2026-12-23,29fb5d6,taurage_lds,place,-0.053,-0.803,-0.007,9300,,20319,170350
-top-place-11,2026-12-23,,taurage_lds,place,-0.450,-393.229,-0.007,394463,,21940,189166
-top-place-12,2026-12-23,c6ba715,taurage_lds,place,-0.501,-404.290,-0.007,373925,,21266,186243
-top-cts-01,2026-12-23,cb5ba69,taurage_lds,cts,-0.479,-518.508,0.016,,,117188,
-top-place-13,2026-12-23,7ad6819,taurage_lds,place,-0.001,-0.001,-0.007,27294,,20346,166300
-top-cts-02,2026-12-23,7ad6819,taurage_lds,cts,-0.006,-0.010,-0.033,,,116586,
