@@ -19,7 +19,7 @@ ci-model:
 ci-units:
 	@for bench in $(UNIT_BENCHES); do \
 		echo "== unit testbench $$bench"; \
-		WORK=$(CI_OUT)/unit/$$bench sh tests/unit/$$bench/run.sh || exit 1; \
+		WORK=$(CI_OUT)/unit/$$bench bash tests/unit/$$bench/run.sh || exit 1; \
 	done
 
 # Function checks of the sign-off command at each level
