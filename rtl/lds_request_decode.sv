@@ -166,6 +166,22 @@ module lds_request_decode
     end
   end
 
+  // Compare lanes by their dword index less the base's. Two lanes meet in a
+  // bank, macro or dword exactly when their offsets plus the base's byte
+  // position do, because the rest of the base is common to both. This keeps
+  // the base's upper bits and their adder out of the lane-pair matrices.
+  logic [LANES-1:0][ADDR_BITS-3:0] relative_dword;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [ADDR_BITS-1:0] offset;
+      logic [2:0] byte_sum;
+      offset = in_addr[ADDR_BITS*lane +: ADDR_BITS];
+      byte_sum = {1'b0, offset[1:0]} + {1'b0, in_base[1:0]};
+      relative_dword[lane] = byte_sum[2] ? offset[ADDR_BITS-1:2] + 1'b1 : offset[ADDR_BITS-1:2];
+    end
+  end
+
   // Every matrix entry is the same macro bit gated by a per-request choice
   // between its value for the same dword and for another dword of the macro.
   // The choice bits are formed once here rather than in every pair.
@@ -191,9 +207,10 @@ module lds_request_decode
         logic same_bank;
         logic same_macro;
         logic same_row;
-        same_bank = lane_dword_bank[lane] == lane_dword_bank[other];
-        same_macro = same_bank & (lane_macro[lane] == lane_macro[other]);
-        same_row = lane_macro_row[lane] == lane_macro_row[other];
+        same_bank = relative_dword[lane][BANK_BITS-1:0] == relative_dword[other][BANK_BITS-1:0];
+        same_macro = same_bank & (relative_dword[lane][BANK_BITS] == relative_dword[other][BANK_BITS]);
+        same_row = relative_dword[lane][ADDR_BITS-3:BANK_BITS+MACRO_BITS]
+                   == relative_dword[other][ADDR_BITS-3:BANK_BITS+MACRO_BITS];
         same_bank_d[lane * (lane - 1) / 2 + other] = memory_op & same_bank;
         load_dword_d[lane * (lane - 1) / 2 + other] = load_op & same_macro & same_row;
         own_hazard_d[lane * (lane - 1) / 2 + other] = same_macro & (same_row ? own_same_dword : own_other_dword);
