@@ -21,3 +21,4 @@ top-place-12,2026-12-23,c6ba715,taurage_lds,place,-0.501,-404.290,-0.007,373925,
 top-cts-01,2026-12-23,cb5ba69,taurage_lds,cts,-0.479,-518.508,0.016,,,117188,
 top-place-13,2026-12-23,7ad6819,taurage_lds,place,-0.001,-0.001,-0.007,27294,,20346,166300
 top-cts-02,2026-12-23,7ad6819,taurage_lds,cts,-0.006,-0.010,-0.033,,,116586,
+top-place-14,2026-12-23,bf760de,taurage_lds,place,-0.007,-0.048,-0.007,55484,,115964,156692
