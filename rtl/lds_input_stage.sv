@@ -40,7 +40,7 @@ module lds_input_stage
   output logic [LIMIT_BITS-1:0]        table_limit,
 
   // slot table entry of the pin register's slot
-  output logic [SLOT_BITS-1:0]         pin_slot,
+  output logic [SLOT_READ_COPIES-1:0][SLOT_BITS-1:0] read_slot,
   input  logic [ADDR_BITS-1:0]         pin_base,
   input  logic [LIMIT_BITS-1:0]        pin_limit,
 
@@ -75,6 +75,7 @@ module lds_input_stage
   logic [SLOT_BITS-1:0]       head_slot;
 
   logic [OP_BITS-1:0]         pin_op;
+  logic [SLOT_BITS-1:0]       pin_slot;
   logic [TAG_BITS-1:0]        pin_tag;
   logic [LANES-1:0]           pin_mask;
   logic [LANES*ADDR_BITS-1:0] pin_addr;
@@ -103,9 +104,13 @@ module lds_input_stage
     .gated_clk (pin_clock)
   );
 
+  // Capture the slot once more for each group of table fields, so that no
+  // copy drives more than about 130 of the read's mux inputs. The byte
+  // position of the base starts the decode's critical path.
   always_ff @(posedge pin_clock) begin
     pin_op <= req_op;
     pin_slot <= req_slot;
+    read_slot <= {SLOT_READ_COPIES{req_slot}};
     pin_tag <= req_tag;
     pin_mask <= req_mask;
     pin_addr <= req_addr;

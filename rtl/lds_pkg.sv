@@ -17,6 +17,7 @@ package lds_pkg;
   localparam int MACRO_ROW_BITS = ROW_BITS - MACRO_BITS;
   localparam int SLOTS = 16;
   localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int SLOT_READ_COPIES = 5;
   localparam int TAG_BITS = 8;
   localparam int OP_BITS = 6;
   localparam int CREDITS = 16;

@@ -15,8 +15,8 @@ module lds_slot_table
   input  logic [ADDR_BITS-1:0]  base_value,
   input  logic [LIMIT_BITS-1:0] limit_value,
 
-  // read port for the pin register's slot
-  input  logic [SLOT_BITS-1:0]  pin_slot,
+  // read port for the pin register's slot, one copy for each field group
+  input  logic [SLOT_READ_COPIES-1:0][SLOT_BITS-1:0] read_slot,
   output logic [ADDR_BITS-1:0]  pin_base,
   output logic [LIMIT_BITS-1:0] pin_limit
 );
@@ -69,7 +69,10 @@ module lds_slot_table
   end
 
   // look up the entry
-  assign pin_base = base_table[pin_slot];
-  assign pin_limit = limit_table[pin_slot];
+  assign pin_base[1:0] = base_table[read_slot[0]][1:0];
+  assign pin_base[7:2] = base_table[read_slot[1]][7:2];
+  assign pin_base[ADDR_BITS-1:8] = base_table[read_slot[2]][ADDR_BITS-1:8];
+  assign pin_limit[8:0] = limit_table[read_slot[3]][8:0];
+  assign pin_limit[LIMIT_BITS-1:9] = limit_table[read_slot[4]][LIMIT_BITS-1:9];
 
 endmodule

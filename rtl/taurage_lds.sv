@@ -61,7 +61,7 @@ module taurage_lds
   logic [LANES*32-1:0]             in_data;
   logic [ADDR_BITS-1:0]            in_base;
   logic [LIMIT_BITS-1:0]           in_limit;
-  logic [SLOT_BITS-1:0]            pin_slot;
+  logic [SLOT_READ_COPIES-1:0][SLOT_BITS-1:0] read_slot;
   logic [ADDR_BITS-1:0]            pin_base;
   logic [LIMIT_BITS-1:0]           pin_limit;
 
@@ -121,7 +121,7 @@ module taurage_lds
     .table_write_limit (table_write_limit),
     .table_base        (table_base),
     .table_limit       (table_limit),
-    .pin_slot          (pin_slot),
+    .read_slot         (read_slot),
     .pin_base          (pin_base),
     .pin_limit         (pin_limit),
     .in_valid          (in_valid),
@@ -146,7 +146,7 @@ module taurage_lds
     .write_limit   (table_write_limit),
     .base_value    (table_base),
     .limit_value   (table_limit),
-    .pin_slot      (pin_slot),
+    .read_slot     (read_slot),
     .pin_base      (pin_base),
     .pin_limit     (pin_limit)
   );

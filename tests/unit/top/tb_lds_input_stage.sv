@@ -44,7 +44,7 @@ module tb_lds_input_stage;
   logic [LIMIT_BITS-1:0]        table_limit;
   logic                         in_valid;
   logic [OP_BITS-1:0]           in_op;
-  logic [SLOT_BITS-1:0]         pin_slot;
+  logic [SLOT_READ_COPIES-1:0][SLOT_BITS-1:0] read_slot;
   logic [ADDR_BITS-1:0]         pin_base;
   logic [LIMIT_BITS-1:0]        pin_limit;
   logic [TAG_BITS-1:0]          in_tag;
@@ -92,7 +92,7 @@ module tb_lds_input_stage;
     .in_valid          (in_valid),
     .in_ready          (in_ready),
     .in_op             (in_op),
-    .pin_slot          (pin_slot),
+    .read_slot         (read_slot),
     .pin_base          (pin_base),
     .pin_limit         (pin_limit),
     .in_tag            (in_tag),
@@ -113,7 +113,7 @@ module tb_lds_input_stage;
     .write_limit   (table_write_limit),
     .base_value    (table_base),
     .limit_value   (table_limit),
-    .pin_slot      (pin_slot),
+    .read_slot     (read_slot),
     .pin_base      (pin_base),
     .pin_limit     (pin_limit)
   );
