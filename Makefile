@@ -14,9 +14,12 @@ include mk/platform.mk
 include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
+-include mk/lds_bank_group.mk
 -include mk/taurage_lds.mk
+include tools/equivalence.mk
 -include mk/ci.mk
 -include mk/checks.mk
+-include mk/handoff.mk
 
 # Sources by level
 RTL_DIR ?= rtl
@@ -36,6 +39,12 @@ RESET_PORT = rst_n
 
 LEVELS = lds_bank_group taurage_lds
 PARTITION = lds_bank_group
+
+# Last netlist of each level, which equivalence and the hand-off read. A .def
+# is written out as a netlist first. A later stage, such as the partition
+# ECO, sets its own.
+LAST_NETLIST_lds_bank_group ?= $(BUILD)/lds_bank_group/final.v
+LAST_NETLIST_taurage_lds ?= $(BUILD)/taurage_lds/final.v
 FLOW_COMMON = flow/common/platform.tcl flow/common/timing.tcl flow/common/scan.tcl
 PLATFORM_VALUES = --value "libs=$(SLOW_LIBS)" --value "lefs=$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
 	--value "dont_use=$(DONT_USE)"
