@@ -24,9 +24,9 @@ latest_db = $(firstword $(if $(call level_dbs,$(1)),$(shell ls -t $(call level_d
 export_view = mkdir -p $(dir $(2)) && printf 'read_db %s\n%s %s\n' $(1) $(3) $(2) > $(2).tcl && \
 	$(CHECK_LAYOUT) $(2).tcl > $(2).log 2>&1 || { tail -5 $(2).log; echo "could not write $(2) from $(1)"; exit 1; }
 
-.PHONY: checks check-xstate check-scan check-vt check-insertion
+.PHONY: checks check-xstate check-scan check-vt check-insertion check-flat-timing
 
-checks: check-xstate check-scan check-vt check-insertion
+checks: check-xstate check-scan check-vt check-insertion check-flat-timing
 
 # Four-state reset simulation of the top
 check-xstate:
@@ -65,5 +65,19 @@ check-insertion:
 		$(PYTHON) scripts/check_insertion.py --limit $(INSERTION_LIMIT) \
 		--partition $(PARTITION)=$(call latest_db,$(PARTITION)) --top taurage_lds=$(call latest_db,taurage_lds) \
 		--script flow/common/insertion.tcl --shell "$(CHECK_LAYOUT)" --work $(CHECK_OUT)/insertion
+
+# Flat timing across both levels, on the routed top with each partition copy
+# annotated by its own path
+FLAT_TOP_NETLIST ?= $(LAST_NETLIST_taurage_lds)
+FLAT_TOP_SPEF ?= $(BUILD)/taurage_lds/final.spef
+FLAT_PARTITION_NETLIST ?= $(LAST_NETLIST_$(PARTITION))
+FLAT_PARTITION_SPEF ?= $(BUILD)/$(PARTITION)/final.spef
+
+check-flat-timing:
+	@echo "== flat timing"
+	@$(PYTHON) scripts/check_flat_timing.py --top taurage_lds --partition $(PARTITION) \
+		--top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+		--partition-netlist $(FLAT_PARTITION_NETLIST) --partition-spef $(FLAT_PARTITION_SPEF) \
+		--sdc constraints/taurage_lds.func.sdc --shell "$(CHECK_LAYOUT)" --work $(CHECK_OUT)/flat
 
 .DEFAULT_GOAL := $(checks_previous_goal)
