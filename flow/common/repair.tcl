@@ -16,6 +16,14 @@ proc repair_hold_both_modes {margin delay_cells} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# Repair slew, load and fanout with scan_en free. Case analysis keeps a
+# port's net out of repair, and scan_en would be left without its tree.
+proc repair_design_with_scan_enable {args} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design {*}$args
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # Put a buffer behind every input port that reaches logic directly, so that
 # each port sees one known load
 proc buffer_logic_inputs {buffer_master} {

@@ -122,3 +122,32 @@ proc stitch_scan_chains {chains max_length report} {
     close $stream
     puts "scan: $total flops stitched into $chains chains of at most $length"
 }
+
+# Put a buffer between the last flop of each chain and its scan output, placed
+# on the flop, so that the port is driven by a buffer and the flop's functional
+# loads do not share the wire to the pin.
+proc buffer_scan_outputs {buffer_master} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_master]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {![string match {scan_out\[*\]} [$bterm getName]]} {
+            continue
+        }
+        set net [$bterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "scan: [$bterm getName] has no driver"
+        }
+        set buffer [odb::dbInst_create $block $master "scan_out_buffer_$count"]
+        set port_net [odb::dbNet_create $block "scan_out_net_$count"]
+        $bterm disconnect
+        $bterm connect $port_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+        $buffer setLocation {*}[[$driver getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        incr count
+    }
+    puts "scan: $count scan outputs buffered"
+}

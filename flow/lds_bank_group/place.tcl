@@ -14,8 +14,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 # Place globally, weighting nets by timing
 global_placement -timing_driven -density $place_density
 
-# Stitch the scan chains by location
+# Stitch the scan chains by location and buffer their outputs
 stitch_scan_chains $scan_chains $scan_max_length $build/scan_chains.rpt
+buffer_scan_outputs $scan_out_buffer
 
 # Repair slew, load and fanout. Case analysis keeps scan_en out of repair,
 # so it is lifted for this step to give scan_en its buffer tree.

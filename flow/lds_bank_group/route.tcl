@@ -22,7 +22,13 @@ global_route -congestion_report_file $build/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_timing -setup
+repair_timing -setup -setup_margin $route_setup_margin
+repair_hold_both_modes $route_hold_margin $hold_cells
+
+# Repair the scan_en tree again, because the hold cells around the capture
+# registers lengthen its wires. The slew margin covers the extra load that
+# sign-off extracts, and hold is repaired once more behind the new buffers.
+repair_design_with_scan_enable -slew_margin $route_slew_margin
 repair_hold_both_modes $route_hold_margin $hold_cells
 global_connect
 
@@ -51,20 +57,14 @@ set violations [regexp -all -line {^\s*violation type} [read $stream]]
 close $stream
 puts "route: $violations violations after detailed routing"
 
-# Fill the rows
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# Save the routed design before extraction
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
+# Save the routed design before extraction. The ECO stage fills the rows.
+write_db $build/routed.odb
 
 # Time on extracted parasitics at both corners
 extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $build/final.spef
-read_spef $build/final.spef
+write_spef $build/routed.spef
+read_spef -corner slow $build/routed.spef
+read_spef -corner fast $build/routed.spef
 report_clock_latency > $build/route_latency.rpt
 report_clock_skew >> $build/route_latency.rpt
 report_worst_slack -max > $build/route_wns.rpt

@@ -35,6 +35,7 @@ set m6_strap_pitch 5.4
 
 # Placement
 set place_density 0.65
+set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # Clock tree
 set repair_corners {slow fast}
@@ -48,7 +49,20 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 
 # Routing. Hold is repaired with more margin on the global routes, because
 # the routed clock nets left three pass inputs 9 ps short of the margin.
+# Setup keeps 20 ps, because sign-off extracts more load and picks the
+# reference register of the port delays at one corner alone, which has moved
+# the slack of a pass input by up to 15 ps against the flow.
 set route_hold_margin 12
+set route_setup_margin 20
+set route_slew_margin 10
+
+# ECO on the routed design, and fill. Setup and slew keep the margins of the
+# routing stage. Hold keeps the clock tree stage's 5 ps, because a larger
+# margin pads hundreds of ends that meet hold and takes setup from the pass
+# inputs. Sign-off has read hold up to 5 ps worse than the flow.
+set eco_setup_margin 20
+set eco_hold_margin 5
+set eco_slew_margin 10
 set fill_cells {}
 foreach vt {L R SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
