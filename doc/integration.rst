@@ -188,29 +188,45 @@ while ``scan_en`` is high.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of both levels from a clean checkout and
-places them under ``build/<level>/`` (``build/taurage_lds/`` and
-``build/lds_bank_group/``). The partition's views are its abstract, which
-the top reads, and are handed over with the top's.
+``make handoff`` builds each level to its final layout, with the partition's
+abstract, and then copies what you need into ``build/handoff``. It fails, and
+names every file that is missing, if any view of either level could not be
+built. ``make signoff`` builds the same views from a clean checkout and runs
+the sign-off of both levels, so run it first when you need views that are
+signed off.
 
-.. list-table:: Views per level
+.. list-table:: Hand-off contents
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 70
 
-   * - View
+   * - File
      - Contents
-   * - GDS
+   * - ``LEVEL/LEVEL.gds``
      - Final layout. The top's GDS contains the partitions and the macros.
-   * - LEF
+   * - ``LEVEL/LEVEL.lef``
      - Abstract with pins, supply pins and obstructions.
-   * - Liberty
-     - Timing model at the slow and fast corners.
-   * - Netlist
-     - Verilog netlist of the routed design, scan chains included.
-   * - SPEF
-     - Extracted parasitics of the routed design.
-   * - SDC
+   * - ``LEVEL/LEVEL_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - Timing model at each corner, each written in a session of its own.
+   * - ``LEVEL/LEVEL.v``
+     - Verilog netlist of the final layout, scan chains included.
+   * - ``LEVEL/LEVEL.spef``
+     - Extracted parasitics of the final layout.
+   * - ``LEVEL/LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - Constraints of the ``func`` and ``shift`` modes.
+   * - ``LEVEL/LEVEL_pins.csv``
+     - Every pin with its direction, use, layer, edge and location in um,
+       read from the final DEF.
+   * - ``LEVEL/MANIFEST``
+     - Kind, size and SHA-256 of each file above.
+   * - ``README.rst``
+     - The design summary, status and targets table of the repository's
+       README.
+
+LEVEL is ``taurage_lds`` for the block and ``lds_bank_group`` for the
+partition. The partition's views are those that the top reads, and are
+handed over with the top's. The block's own LEF and Liberty come from an
+abstract stage of the top, which the flow does not have yet, so ``make
+handoff`` fails on them until it does.
 
 Both revisions are handed over, the 1.01 GHz base and the 1.05 GHz ECO
 revision, each with its own set of views and with the record of its ECO
