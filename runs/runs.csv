@@ -22,3 +22,4 @@ top-cts-01,2026-12-23,cb5ba69,taurage_lds,cts,-0.479,-518.508,0.016,,,117188,
 top-place-13,2026-12-23,7ad6819,taurage_lds,place,-0.001,-0.001,-0.007,27294,,20346,166300
 top-cts-02,2026-12-23,7ad6819,taurage_lds,cts,-0.006,-0.010,-0.033,,,116586,
 top-place-14,2026-12-23,bf760de,taurage_lds,place,-0.007,-0.048,-0.007,55484,,115964,156692
+bg-eco-01,2026-12-23,c73f88d,lds_bank_group,eco,0.0287,0.000,0.0061,0,0,7590,35234
