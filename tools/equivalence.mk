@@ -20,7 +20,14 @@ equiv_netlist = $(if $(filter %.def,$(LAST_NETLIST_$(1))),$(EQUIV_OUT)/$(1)-layo
 
 .PHONY: equivalence eqcheck equivalence-fault
 
-equivalence: $(foreach level,$(EQUIV_LEVELS),equivalence-$(level))
+# Prove every level, even after one fails, and fail if any did
+equivalence:
+	@failed=""; \
+	for level in $(EQUIV_LEVELS); do \
+		$(MAKE) --no-print-directory equivalence-$$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "EQUIVALENCE FAIL:$$failed"; exit 1; fi
+
 eqcheck: equivalence
 eqcheck-%: equivalence-% ;
 
