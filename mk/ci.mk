@@ -5,9 +5,22 @@ CI_LEVELS = lds_bank_group taurage_lds
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 UNIT_BENCHES = alu group top scan
 
-.PHONY: ci ci-model ci-units ci-function ci-flow ci-early
+# The top has no routing stage yet, so CI takes it to placement unless
+# CI_TOP_ROUTE is yes
+CI_TOP_ROUTE ?= no
+CI_TOP_TARGETS = $(if $(filter yes,$(CI_TOP_ROUTE)),route-taurage_lds,place-taurage_lds)
+CI_ROUTED_LEVELS = $(PARTITION) $(if $(filter yes,$(CI_TOP_ROUTE)),taurage_lds)
 
-ci: ci-model ci-units ci-function ci-flow ci-early
+# Hold is gated only once the top has its clock tree
+CI_TOP_STAGE = $(if $(filter yes,$(CI_TOP_ROUTE)),route,place)
+comma = ,
+CI_TOP_CHECKS = $(if $(filter yes,$(CI_TOP_ROUTE)),setup$(comma)hold,setup)
+CI_LAYOUT_CHECKS = placement,macros,grid,routing
+CI_SIGNOFF_JOBS ?= 4
+
+.PHONY: ci ci-model ci-units ci-function ci-flow ci-route-checks ci-equivalence ci-early
+
+ci: ci-model ci-units ci-function ci-flow ci-equivalence ci-early
 	@echo "== CI passed"
 
 # Reference model tests
@@ -29,16 +42,38 @@ ci-function:
 		signoff run signoff/$$level.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/$$level-function || exit 1; \
 	done
 
-# Layout flow at full size, as far as each level goes
-# The partition is routed to GDS; the top stops at placement until its clock
-# tree and routing exist. Each level's slack is gated at its last stage.
+# Layout flow at full size, through detailed routing where a level has a
+# routing stage, with each level's slack gated at its last stage
 ci-flow:
 	@echo "== layout flow"
-	$(MAKE) route-lds_bank_group abstract check-floorplan place-taurage_lds
-	$(PYTHON) scripts/check_slack.py --level lds_bank_group --stage route --checks setup,hold \
-		--report $(BUILD)/lds_bank_group/route_wns.rpt
-	$(PYTHON) scripts/check_slack.py --level taurage_lds --stage place --checks setup \
-		--report $(BUILD)/taurage_lds/place_wns.rpt
+	@$(if $(filter yes,$(CI_TOP_ROUTE)),,echo "== the top's routing is not run (CI_TOP_ROUTE=$(CI_TOP_ROUTE)): taurage_lds stops at placement")
+	$(MAKE) route-$(PARTITION) abstract check-floorplan $(CI_TOP_TARGETS)
+	$(PYTHON) scripts/check_slack.py --level $(PARTITION) --stage route --checks setup,hold \
+		--report $(BUILD)/$(PARTITION)/route_wns.rpt
+	$(PYTHON) scripts/check_slack.py --level taurage_lds --stage $(CI_TOP_STAGE) --checks $(CI_TOP_CHECKS) \
+		--report $(BUILD)/taurage_lds/$(CI_TOP_STAGE)_wns.rpt
+	@$(MAKE) --no-print-directory ci-route-checks
+
+# Router violations, and the sign-off command's placement, macro, supply and
+# routing checks on each routed layout
+ci-route-checks:
+	@for level in $(CI_ROUTED_LEVELS); do \
+		report=$(BUILD)/$$level/route_drc.rpt; \
+		test -f $$report || { echo "FAIL $$level: no router violation report $$report"; exit 1; }; \
+		count=$$(grep -c '^\s*violation type' $$report || true); \
+		echo "$$level router violations: $$count"; \
+		test "$$count" -eq 0 || exit 1; \
+		echo "== sign-off $(CI_LAYOUT_CHECKS) of routed $$level"; \
+		signoff run signoff/$$level.toml --only $(CI_LAYOUT_CHECKS) -j $(CI_SIGNOFF_JOBS) \
+			--out $(CI_OUT)/$$level-layout || exit 1; \
+	done
+	@$(if $(filter yes,$(CI_TOP_ROUTE)),,echo "== taurage_lds is not routed in this run, so its routing checks are not run")
+
+# Equivalence of each level's last netlist with its RTL: the routed
+# partition, and the top as far as the flow took it
+ci-equivalence:
+	@$(MAKE) --no-print-directory equivalence \
+		$(if $(filter yes,$(CI_TOP_ROUTE)),,LAST_NETLIST_taurage_lds=$(BUILD)/taurage_lds/placed.def)
 
 # Constraints and taps on each placed layout
 ci-early:
