@@ -175,10 +175,10 @@ module lds_request_decode
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [ADDR_BITS-1:0] offset;
-      logic [2:0] byte_sum;
+      logic byte_carry;
       offset = in_addr[ADDR_BITS*lane +: ADDR_BITS];
-      byte_sum = {1'b0, offset[1:0]} + {1'b0, in_base[1:0]};
-      relative_dword[lane] = byte_sum[2] ? offset[ADDR_BITS-1:2] + 1'b1 : offset[ADDR_BITS-1:2];
+      byte_carry = ({1'b0, offset[1:0]} + {1'b0, in_base[1:0]}) >= 3'd4;
+      relative_dword[lane] = byte_carry ? offset[ADDR_BITS-1:2] + 1'b1 : offset[ADDR_BITS-1:2];
     end
   end
 
