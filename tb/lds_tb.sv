@@ -1268,6 +1268,121 @@ module lds_tb;
     return request;
   endfunction
 
+  // Lane i on bank (i + 4 turn) mod 32 of one row, so that in eight turns every lane meets every partition
+  function automatic request_t rotated(logic [OP_BITS-1:0] op, int slot, int start, int turn, logic [LANES-1:0] mask);
+    request_t request;
+    request = make_request(op, slot, mask);
+    /* verilator unroll_disable */
+    for (int i = 0; i < LANES; i++) begin
+      request.addr[ADDR_BITS*i +: ADDR_BITS] = ADDR_BITS'(start + 4 * ((i + BANKS_PER_GROUP * turn) % BANKS));
+      request.data[32*i +: 32] = random32();
+    end
+    return request;
+  endfunction
+
+  // Lanes in sixteen pairs, each pair alone in one bank and macro, on one dword or on two rows.
+  // Round r pairs lane 31 with lane r and lane (r + k) mod 31 with lane (r - k) mod 31, so that
+  // the 31 rounds meet every pair of lanes exactly once.
+  function automatic request_t paired(logic [OP_BITS-1:0] op, int slot, int start, int round, bit same_dword);
+    request_t request;
+    int lower;
+    int upper;
+    int bank;
+    request = make_request(op, slot, '1);
+    /* verilator unroll_disable */
+    for (int k = 0; k < LANES / 2; k++) begin
+      lower = (k == 0) ? round : (round + k) % (LANES - 1);
+      upper = (k == 0) ? LANES - 1 : (round - k + LANES - 1) % (LANES - 1);
+      bank = (k + BANKS / 2 * (round % 2)) % BANKS;
+      request.addr[ADDR_BITS*lower +: ADDR_BITS] = ADDR_BITS'(start + 4 * bank);
+      request.addr[ADDR_BITS*upper +: ADDR_BITS] = ADDR_BITS'(start + 4 * bank + (same_dword ? 0 : 256 * (1 + k % 4)));
+    end
+    /* verilator unroll_disable */
+    for (int i = 0; i < LANES; i++) begin
+      request.data[32*i +: 32] = random32();
+    end
+    return request;
+  endfunction
+
+  // FP32 operand pairs by class: cancellation, alignment, subnormals, overflow, specials and rounding carries
+  function automatic logic [63:0] fp32_pair();
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] special [6];
+    logic        sign;
+    logic [31:0] low_bits;
+    int          exponent;
+    int          distance;
+    sign = 1'(random32());
+    exponent = 1 + random_below(254);
+    a = {sign, 8'(exponent), 23'(random32())};
+    b = random32();
+    case (random_below(9))
+      0: b = {~sign, 8'(exponent), 23'(random32())};
+      1: begin
+        exponent = 2 + random_below(252);
+        a[30:23] = 8'(exponent);
+        b = {~sign, 8'(exponent - 1), 23'(random32())};
+      end
+      2: begin
+        distance = 2 + random_below(26);
+        exponent = distance + 1 + random_below(254 - distance);
+        a[30:23] = 8'(exponent);
+        b = {1'(random32()), 8'(exponent - distance), 23'(random32())};
+      end
+      3: begin
+        a[30:23] = 8'(40 + random_below(215));
+        b = {1'(random32()), 8'(random_below(int'(a[30:23]) - 27)), 23'(random32())};
+      end
+      4: begin
+        a[30:23] = 8'(random_below(3));
+        b = {1'(random32()), 8'(random_below(3)), 23'(random32() >> random_below(23))};
+      end
+      5: begin
+        a[30:23] = 8'(250 + random_below(5));
+        b = {sign, 8'(250 + random_below(5)), 23'(random32())};
+      end
+      6: begin
+        special[0] = 32'h7f80_0000;
+        special[1] = 32'hff80_0000;
+        special[2] = 32'h7fc0_0000 | (random32() & 32'h803f_ffff);
+        special[3] = 32'h7f80_0001 | (random32() & 32'h803f_ffff);
+        special[4] = 32'h0000_0000;
+        special[5] = 32'h8000_0000;
+        a = special[random_below(6)];
+        if (random_below(2) != 0) begin
+          b = special[random_below(6)];
+        end
+      end
+      7: begin
+        // cancellation of a chosen number of leading bits, also down to subnormal results
+        exponent = (random_below(4) == 0) ? 2 + random_below(3) : 2 + random_below(253);
+        distance = random_below(24);
+        low_bits = (32'h1 << distance) - 1;
+        if (random_below(2) != 0) begin
+          a = {sign, 8'(exponent), 23'(random32())};
+          b = {~sign, 8'(exponent), a[22:0] ^ 23'(random32() & low_bits)};
+        end else begin
+          a = {sign, 8'(exponent), 23'(random32() & low_bits)};
+          b = {~sign, 8'(exponent - 1), ~23'(random32() & low_bits)};
+        end
+      end
+      default: begin
+        // all ones below the hidden bit, plus or minus half a unit or less
+        exponent = 26 + random_below(228);
+        a = {sign, 8'(exponent), 23'h7f_ffff};
+        if (random_below(2) != 0) begin
+          a[22:0] = 23'h0;
+        end
+        b = {random_below(2) != 0 ? sign : ~sign, 8'(exponent - 24 - random_below(2)), 23'(random_below(2) != 0 ? 0 : random32())};
+      end
+    endcase
+    if (random_below(2) != 0) begin
+      return {b, a};
+    end
+    return {a, b};
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
@@ -1411,6 +1526,22 @@ module lds_tb;
     send(single_lane(OP_LOAD_B32, 0, 16'h0210, 0));
     wait_idle();
 
+    // case: every pair of lanes alone in one bank, on one dword or on two rows of one macro
+    // Loads of one dword share a pass, and loads or stores of two rows take two passes on
+    // consecutive cycles, since no hazard holds a load or a dword store back.
+    progress("every pair of lanes in one bank");
+    /* verilator unroll_disable */
+    for (int round = 0; round < LANES - 1; round++) begin
+      request = paired(OP_LOAD_B32, 0, 16'h0400, round, 1);
+      request.expect_passes = 1;
+      send(request);
+      request = paired(round % 2 == 0 ? OP_LOAD_B32 : OP_STORE_B32, 0, 16'h0400, round, 0);
+      request.expect_passes = 2;
+      request.consecutive = 1;
+      send(request);
+    end
+    wait_idle();
+
     // 64-lane wavefronts as two requests, two cycles when conflict-free
     progress("64-lane wavefronts");
     /* verilator unroll_disable */
@@ -1460,8 +1591,15 @@ module lds_tb;
 
   task automatic run_atomics();
     request_t request;
+    request_t other;
     logic [OP_BITS-1:0] op;
     logic [LANES*32-1:0] values;
+    logic [LANES*32-1:0] stored;
+    logic [LANES*32-1:0] operands;
+    logic [LANES-1:0] set_lanes [GROUPS];
+    logic [31:0] run;
+    int low;
+    int high;
 
     configure(0, 0, 32'h10000, 0);
     fill(0, 8192);
@@ -1587,6 +1725,100 @@ module lds_tb;
       send(single_lane(OP_LOAD_B32, 0, 16'h1c08, 0));
     end
 
+    // case: an integer atomic in the request ahead meets every lane of the next request in every bank
+    progress("integer atomic ahead of every lane in every bank");
+    /* verilator unroll_disable */
+    for (int turn = 0; turn < BANKS; turn++) begin
+      send(unit_stride(OP_ATOMIC_ADD, 0, 16'h1600, '1));
+      request = make_request((turn % 4 == 0) ? OP_LOAD_B32 : (turn % 4 == 1) ? OP_STORE_B32 :
+                             (turn % 4 == 2) ? OP_ATOMIC_XOR | OP_RETURN_BIT : OP_ATOMIC_FADD | OP_RETURN_BIT, 0, '1);
+      /* verilator unroll_disable */
+      for (int i = 0; i < LANES; i++) begin
+        request.addr[ADDR_BITS*i +: ADDR_BITS] = ADDR_BITS'(16'h1600 + 4 * ((i + turn) % BANKS));
+        request.data[32*i +: 32] = random32();
+      end
+      send(request);
+    end
+    read_back(16'h1600, 128);
+    wait_idle();
+
+    // case: every pair of lanes alone in one bank, on one dword or on two rows of one macro
+    progress("integer atomics on every pair of lanes in one bank");
+    /* verilator unroll_disable */
+    for (int round = 0; round < LANES - 1; round++) begin
+      request = paired(OP_ATOMIC_ADD | OP_RETURN_BIT, 0, 16'h1e00, round, round % 2 == 0);
+      request.expect_passes = 2;
+      send(request);
+    end
+    read_back(16'h1e00, 128);
+    wait_idle();
+
+    // case: every lane's comparand in every partition, with a store between the load and its use
+    // Each lane meets each partition twice, once with its comparand set and once with it left wrong,
+    // and the transfers that must not load a comparand carry the matching value.
+    progress("compare-swap of every lane in every partition");
+    /* verilator unroll_disable */
+    for (int turn = 0; turn < 2 * GROUPS; turn++) begin
+      request = rotated(OP_STORE_B32, 0, 16'h2000 + 128 * turn, turn % GROUPS, '1);
+      send(request);
+      stored = request.data;
+      /* verilator unroll_disable */
+      for (int i = 0; i < LANES; i++) begin
+        values[32*i +: 32] = stored[32*i +: 32] ^ (32'h1 << random_below(32));
+      end
+      load_comparand('1, values);
+      other = unit_stride(OP_STORE_B32, 0, 16'h2800 + 128 * turn, '1);
+      other.data = stored;
+      send(other);
+      if (turn < GROUPS) begin
+        set_lanes[turn] = random32();
+      end
+      load_comparand(turn < GROUPS ? set_lanes[turn] : ~set_lanes[turn - GROUPS], stored);
+      request.op = OP_ATOMIC_CMPSWAP | OP_RETURN_BIT;
+      /* verilator unroll_disable */
+      for (int i = 0; i < LANES; i++) begin
+        request.data[32*i +: 32] = random32();
+      end
+      request.expect_passes = 1;
+      send(request);
+      request.op = OP_LOAD_B32;
+      send(request);
+    end
+    wait_idle();
+
+    // carries through long runs and compares decided by one bit, in every bank
+    progress("carry chains and one-bit compares in every bank");
+    /* verilator unroll_disable */
+    for (int turn = 0; turn < 3 * GROUPS; turn++) begin
+      op = (turn % 6 == 0) ? OP_ATOMIC_ADD : (turn % 6 == 1) ? OP_ATOMIC_SUB : (turn % 6 == 2) ? OP_ATOMIC_SMIN :
+           (turn % 6 == 3) ? OP_ATOMIC_SMAX : (turn % 6 == 4) ? OP_ATOMIC_UMIN : OP_ATOMIC_UMAX;
+      request = rotated(OP_STORE_B32, 0, 16'h3000 + 128 * turn, turn % GROUPS, '1);
+      operands = '0;
+      /* verilator unroll_disable */
+      for (int i = 0; i < LANES; i++) begin
+        low = random_below(32);
+        high = low + random_below(32 - low);
+        run = ((high == 31) ? 32'hffff_ffff : ((32'h1 << (high + 1)) - 1)) & ~((32'h1 << low) - 1);
+        if (op == OP_ATOMIC_ADD) begin
+          request.data[32*i +: 32] = request.data[32*i +: 32] | run;
+          operands[32*i +: 32] = 32'h1 << low;
+        end else if (op == OP_ATOMIC_SUB) begin
+          request.data[32*i +: 32] = request.data[32*i +: 32] & ~run;
+          operands[32*i +: 32] = 32'h1 << low;
+        end else begin
+          operands[32*i +: 32] = request.data[32*i +: 32] ^ (32'h1 << random_below(32));
+        end
+      end
+      send(request);
+      request.op = op | OP_RETURN_BIT;
+      request.data = operands;
+      request.expect_passes = 1;
+      send(request);
+      request.op = OP_LOAD_B32;
+      send(request);
+    end
+    wait_idle();
+
     // random atomic traffic on a small window
     progress("random atomics");
     /* verilator unroll_disable */
@@ -1603,6 +1835,10 @@ module lds_tb;
     logic [31:0] special [16];
     logic [31:0] first [LANES];
     logic [31:0] second [LANES];
+    logic [31:0] table_memory [12];
+    logic [31:0] table_data [12];
+    logic [31:0] table_sum [12];
+    logic [63:0] pair;
     int exponent;
 
     configure(0, 0, 32'h10000, 0);
@@ -1719,6 +1955,121 @@ module lds_tb;
     end
     wait_idle();
 
+    // case: an FP32 add in the request ahead holds every lane of the next request in every bank
+    progress("FP32 add ahead of every lane in every bank");
+    /* verilator unroll_disable */
+    for (int turn = 0; turn < BANKS; turn++) begin
+      request = unit_stride(OP_ATOMIC_FADD, 0, 16'h1400, '1);
+      /* verilator unroll_disable */
+      for (int i = 0; i < LANES; i++) begin
+        request.data[32*i +: 32] = 32'h3f80_0000 | (random32() & 32'h807f_ffff);
+      end
+      send(request);
+      request.op = (turn % 4 == 0) ? OP_LOAD_B32 : (turn % 4 == 1) ? OP_STORE_B32 :
+                   (turn % 4 == 2) ? OP_ATOMIC_ADD | OP_RETURN_BIT : OP_ATOMIC_FADD | OP_RETURN_BIT;
+      /* verilator unroll_disable */
+      for (int i = 0; i < LANES; i++) begin
+        request.addr[ADDR_BITS*i +: ADDR_BITS] = ADDR_BITS'(16'h1400 + 4 * ((i + turn) % BANKS));
+        request.data[32*i +: 32] = (turn % 4 == 3) ? 32'h3e00_0000 | (random32() & 32'h807f_ffff) : random32();
+      end
+      send(request);
+    end
+    read_back(16'h1400, 128);
+    wait_idle();
+
+    // the specification's FP32 table in every bank
+    progress("FP32 table cases in every bank");
+    table_memory[0] = 32'h3f80_0000;
+    table_data[0] = 32'hbf80_0000;
+    table_memory[1] = 32'h8000_0000;
+    table_data[1] = 32'h8000_0000;
+    table_memory[2] = 32'h0000_0000;
+    table_data[2] = 32'h8000_0000;
+    table_memory[3] = 32'h7f80_0000;
+    table_data[3] = 32'hff80_0000;
+    table_memory[4] = 32'h7f80_0000;
+    table_data[4] = 32'h3f80_0000;
+    table_memory[5] = 32'hffc0_0001;
+    table_data[5] = 32'h3f80_0000;
+    table_memory[6] = 32'h7f80_0001;
+    table_data[6] = 32'h0000_0000;
+    table_memory[7] = 32'h7f7f_ffff;
+    table_data[7] = 32'h7f7f_ffff;
+    table_memory[8] = 32'h0000_0001;
+    table_data[8] = 32'h0000_0001;
+    table_memory[9] = 32'h0080_0000;
+    table_data[9] = 32'h8000_0001;
+    table_memory[10] = 32'h3f80_0000;
+    table_data[10] = 32'h3380_0000;
+    table_memory[11] = 32'h3f80_0001;
+    table_data[11] = 32'h3380_0000;
+    table_sum[0] = 32'h0000_0000;
+    table_sum[1] = 32'h8000_0000;
+    table_sum[2] = 32'h0000_0000;
+    table_sum[3] = 32'h7fc0_0000;
+    table_sum[4] = 32'h7f80_0000;
+    table_sum[5] = 32'h7fc0_0000;
+    table_sum[6] = 32'h7fc0_0000;
+    table_sum[7] = 32'h7f80_0000;
+    table_sum[8] = 32'h0000_0002;
+    table_sum[9] = 32'h007f_ffff;
+    table_sum[10] = 32'h3f80_0000;
+    table_sum[11] = 32'h3f80_0002;
+
+    // hold the reference to the table first, since every FP32 result below is judged by it
+    /* verilator unroll_disable */
+    for (int k = 0; k < 12; k++) begin
+      if (fp32_add(table_memory[k], table_data[k]) !== table_sum[k]) begin
+        fail($sformatf("FP32 reference gives %08h + %08h = %08h, the table %08h",
+                       table_memory[k], table_data[k], fp32_add(table_memory[k], table_data[k]), table_sum[k]));
+      end
+    end
+
+    /* verilator unroll_disable */
+    for (int turn = 0; turn < 12; turn++) begin
+      request = make_request(OP_STORE_B32, 0, '1);
+      /* verilator unroll_disable */
+      for (int i = 0; i < LANES; i++) begin
+        request.addr[ADDR_BITS*i +: ADDR_BITS] = ADDR_BITS'(16'h2000 + 128 * turn + 4 * i);
+        request.data[32*i +: 32] = table_memory[(i + turn) % 12];
+      end
+      send(request);
+      request.op = OP_ATOMIC_FADD | OP_RETURN_BIT;
+      /* verilator unroll_disable */
+      for (int i = 0; i < LANES; i++) begin
+        request.data[32*i +: 32] = table_data[(i + turn) % 12];
+      end
+      request.expect_passes = 1;
+      send(request);
+      request.op = OP_LOAD_B32;
+      send(request);
+    end
+    wait_idle();
+
+    // operand classes lane by lane, moved across the banks
+    progress("FP32 operand classes in every bank");
+    /* verilator unroll_disable */
+    for (int turn = 0; turn < 48; turn++) begin
+      request = rotated(OP_STORE_B32, 0, 16'h2800 + 128 * (turn % 16), turn % GROUPS, '1);
+      /* verilator unroll_disable */
+      for (int i = 0; i < LANES; i++) begin
+        pair = fp32_pair();
+        request.data[32*i +: 32] = pair[63:32];
+        first[i] = pair[31:0];
+      end
+      send(request);
+      request.op = (turn % 2 == 0) ? OP_ATOMIC_FADD | OP_RETURN_BIT : OP_ATOMIC_FADD;
+      /* verilator unroll_disable */
+      for (int i = 0; i < LANES; i++) begin
+        request.data[32*i +: 32] = first[i];
+      end
+      request.expect_passes = 1;
+      send(request);
+      request.op = OP_LOAD_B32;
+      send(request);
+    end
+    wait_idle();
+
     // random FP32 adds mixed with integer traffic on a small window
     progress("random FP32 and integer mix");
     /* verilator unroll_disable */
@@ -1797,6 +2148,33 @@ module lds_tb;
       end
       request.expect_passes = 1;
       send(request);
+    end
+    wait_idle();
+
+    // every lane's extraction in every partition, at each byte offset and with either sign
+    progress("byte and halfword loads of every lane in every partition");
+    /* verilator unroll_disable */
+    for (int turn = 0; turn < 4 * GROUPS; turn++) begin
+      request = rotated(OP_STORE_B32, 0, 16'h0800 + 128 * (turn % 16), turn % GROUPS, '1);
+      /* verilator unroll_disable */
+      for (int i = 0; i < LANES; i++) begin
+        if ((i + turn / GROUPS) % 2 == 0) begin
+          request.data[32*i +: 32] = request.data[32*i +: 32] | 32'h8080_8080;
+        end else begin
+          request.data[32*i +: 32] = request.data[32*i +: 32] & 32'h7f7f_7f7f;
+        end
+      end
+      send(request);
+      /* verilator unroll_disable */
+      for (int i = 0; i < LANES; i++) begin
+        request.addr[ADDR_BITS*i +: ADDR_BITS] = request.addr[ADDR_BITS*i +: ADDR_BITS] | ADDR_BITS'((i + turn / GROUPS) % 4);
+      end
+      /* verilator unroll_disable */
+      for (int code = 0; code < 4; code++) begin
+        request.op = (code == 0) ? OP_LOAD_U8 : (code == 1) ? OP_LOAD_I8 : (code == 2) ? OP_LOAD_U16 : OP_LOAD_I16;
+        request.expect_passes = 1;
+        send(request);
+      end
     end
     wait_idle();
 
@@ -2113,6 +2491,7 @@ module lds_tb;
 
   task automatic run_barrier();
     request_t request;
+    int slot_count [SLOTS];
     int start;
     int planned;
     int edge_number;
@@ -2219,6 +2598,45 @@ module lds_tb;
     end
     credit_hold = 0;
     wait_idle();
+
+    // every slot with a wave count and its complement: a clear by a new wave count, then two releases
+    progress("wave counts, clears and releases on every slot");
+    /* verilator unroll_disable */
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      /* verilator unroll_disable */
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_count[s] = ((s + pattern) % 2 == 0) ? 21 : 10;
+        configure(s, 0, 0, slot_count[s], 3'b100);
+      end
+      wait_idle();
+      /* verilator unroll_disable */
+      for (int round = 0; round < 3; round++) begin
+        start = cycle + 4;
+        /* verilator unroll_disable */
+        for (int k = 0; k < 21; k++) begin
+          /* verilator unroll_disable */
+          for (int s = 0; s < SLOTS; s++) begin
+            if (k < slot_count[s] - (round == 0 ? 1 : 0)) begin
+              schedule_arrival(start, s);
+            end
+          end
+        end
+        while (arrival_at.size() != 0) begin
+          wait_cycles(1);
+        end
+        wait_cycles(4);
+
+        // stop the first round one short, and clear it with the same wave count
+        if (round == 0) begin
+          /* verilator unroll_disable */
+          for (int s = 0; s < SLOTS; s++) begin
+            configure(s, 0, 0, slot_count[s], 3'b100);
+          end
+          wait_idle();
+        end
+      end
+    end
+    progress($sformatf("%0d releases seen", releases_seen));
 
     // random arrivals and wave counts over all slots
     progress("random arrivals and wave counts");
@@ -2429,6 +2847,27 @@ module lds_tb;
     configure(0, 0, 32'h10000, 0);
     fill(0, 1024);
     read_back(0, 4096);
+    wait_idle();
+
+    // case: every slot as reset leaves it, with one field written at a time
+    progress("slot table after reset, one field at a time");
+    /* verilator unroll_disable */
+    for (int s = 0; s < SLOTS; s++) begin
+      schedule_arrival(cycle + 2 + s, s);
+    end
+    wait_cycles(SLOTS + 6);
+    /* verilator unroll_disable */
+    for (int s = 0; s < SLOTS; s++) begin
+      configure(s, 16'hffff, 32'h10000, 0, 3'b010);
+      send(unit_stride(OP_LOAD_B32, s, 128 * s, '1));
+    end
+    wait_idle();
+    apply_reset(RESET_LENGTH);
+    /* verilator unroll_disable */
+    for (int s = 0; s < SLOTS; s++) begin
+      configure(s, 128 * s, 32'h10000, 31, 3'b001);
+      send(unit_stride(OP_LOAD_B32, s, 0, '1));
+    end
     wait_idle();
   endtask
 
