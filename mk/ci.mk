@@ -20,8 +20,11 @@ CI_SIGNOFF_JOBS ?= 4
 
 .PHONY: ci ci-model ci-units ci-function ci-flow ci-route-checks ci-equivalence ci-early
 
-ci: ci-model ci-units ci-function ci-flow ci-equivalence ci-early
+CI_STEPS = ci-model ci-units ci-function ci-flow ci-equivalence ci-early
+
+ci: $(CI_STEPS)
 	@echo "== CI passed"
+	@echo "CI: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Reference model tests
 ci-model:
