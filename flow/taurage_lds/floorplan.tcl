@@ -94,6 +94,13 @@ create_blockage -region [list $band_west $spine_top $band_east [expr {$north_y +
 # empty.
 create_blockage -region [list $west_x $spine_bottom $east_x $spine_top] -max_density $spine_density
 
+# Keep the return channels' density down as well, so that the merge's OR
+# cells and repeaters spread over the height of the channel instead of
+# lining the slice edges of the partitions
+create_blockage -region [list $west_x $core_margin $east_x $south_y] -max_density $return_density
+create_blockage -region [list $west_x [expr {$north_y + $partition_height}] $east_x \
+    [expr {$die_height - $core_margin}]] -max_density $return_density
+
 # Pins snap to the nearest track, which is expected here and only logged.
 suppress_message PPL 70
 

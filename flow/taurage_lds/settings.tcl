@@ -15,7 +15,10 @@ set spine_height 70.0
 set band_width 40.0
 set band_density 50
 set spine_density 10
-set pin_keepout 2.16
+set return_density 30
+# Rows stop 5.4 um short of the partitions' north and south edges, so that
+# the wires to the pass and slice pins can drop to the cells below them
+set pin_keepout 5.4
 set pin_layers {M4 M6}
 set port_band 12.0
 set tap_master TAPCELL_ASAP7_75t_L
