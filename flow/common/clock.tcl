@@ -101,3 +101,44 @@ proc attach_macro_clocks {macros buffer_master} {
         incr index
     }
 }
+
+# Read the latency of a hardened block's own tree from its Liberty view: the
+# max_clock_tree_path table of its clock pin, interpolated at the given slew
+proc block_clock_latency {liberty pin slew} {
+    set stream [open $liberty]
+    set text [read $stream]
+    close $stream
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+        error "clock: $liberty has no pin $pin"
+    }
+    set arc [string first "max_clock_tree_path" $text $start]
+    set next [string first "pin(" $text [expr {$start + 4}]]
+    if {$arc < 0 || ($next >= 0 && $arc > $next)} {
+        error "clock: pin $pin of $liberty has no max_clock_tree_path"
+    }
+    if {![regexp -start $arc {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
+        error "clock: no cell_rise table in the clock tree path of $pin"
+    }
+    set head [string first "lu_table_template($template)" $text]
+    if {$head < 0 || ![regexp -start $head {index_1\("([^"]+)"\)} $text -> index]} {
+        error "clock: no index for template $template"
+    }
+    set slews [split $index ,]
+    set delays [split $values ,]
+
+    # Interpolate, or hold the end value outside the table
+    if {$slew <= [lindex $slews 0]} {
+        return [lindex $delays 0]
+    }
+    for {set i 1} {$i < [llength $slews]} {incr i} {
+        set upper [lindex $slews $i]
+        if {$slew <= $upper} {
+            set lower [lindex $slews [expr {$i - 1}]]
+            set low [lindex $delays [expr {$i - 1}]]
+            set high [lindex $delays $i]
+            return [expr {$low + ($high - $low) * ($slew - $lower) / ($upper - $lower)}]
+        }
+    }
+    return [lindex $delays end]
+}

@@ -2,7 +2,9 @@
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/taurage_lds/settings.tcl
+set timing_corners $repair_corners
 source $flow_dir/common/platform.tcl
+source $flow_dir/common/clock.tcl
 set build $::env(BUILD_DIR)
 
 read_lef $::env(PARTITION_LEF)
@@ -95,12 +97,20 @@ detailed_placement
 
 # Balance the partitions' registers to the top's own. The timer does not
 # show a partition's own tree at its clock pin, so that tree's latency is
-# taken from the settings, and must follow the partition's view.
+# read from the partition's slow view at the slew that reaches the pin.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == $partition_master" *] -filter "name == clk"]
+proc partition_latency {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set latency [block_clock_latency $::env(PARTITION_SLOW_LIB) clk [get_property $pin slew_max_rise]]
+        set worst [expr {max($worst, $latency)}]
+    }
+    return $worst
+}
 proc mean_arrivals {pins} {
     set total 0.0
     set worst 0.0
@@ -140,9 +150,10 @@ for {set round 0} {$round < 4} {incr round} {
     # Then move the partitions and the top's registers together
     lassign [mean_arrivals $register_pins] registers registers_worst
     lassign [mean_arrivals $partition_pins] partitions partitions_worst
-    set gap [expr {$registers - ($partitions + $partition_clock_latency)}]
-    puts [format "cts: registers %.1f ps (latest %.1f), partition pins %.1f ps, their registers %.1f ps, gap %.1f ps" \
-        $registers $registers_worst $partitions [expr {$partitions + $partition_clock_latency}] $gap]
+    set inner [partition_latency $partition_pins]
+    set gap [expr {$registers - ($partitions + $inner)}]
+    puts [format "cts: registers %.1f ps (latest %.1f), partition pins %.1f ps, their registers %.1f ps (%.1f ps inside), gap %.1f ps" \
+        $registers $registers_worst $partitions [expr {$partitions + $inner}] $inner $gap]
     set count [expr {int(abs($gap) / $trunk_buffer_delay)}]
     if {!$count && !$uneven} {
         break
@@ -195,7 +206,7 @@ report_design_area > $build/cts_area.rpt
 lassign [mean_arrivals $register_pins] registers registers_worst
 lassign [mean_arrivals $partition_pins] partitions partitions_worst
 puts [format "cts: insertion to the top's registers %.1f ps at most, to the partitions' registers %.1f ps at most" \
-    $registers_worst [expr {$partitions_worst + $partition_clock_latency}]]
+    $registers_worst [expr {$partitions_worst + [partition_latency $partition_pins]}]]
 report_worst_slack -max
 report_tns
 report_worst_slack -min

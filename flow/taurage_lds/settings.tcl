@@ -58,16 +58,15 @@ set repeater_distance 120
 set repair_share 10
 set congestion_iterations 50
 
-# Clock tree
+# Clock tree. Repair after the tree times both corners.
+set repair_corners {slow fast}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_max_skew 30
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_buffer_delay 20
 
-# Latency of the partition's own tree, from its clock pin to its registers
-set partition_clock_latency 210
-
 # Hold repair
 set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
