@@ -8,20 +8,23 @@ PARTITION_VIEWS ?= $(BUILD)/lds_bank_group
 PARTITION_LEF ?= $(PARTITION_VIEWS)/lds_bank_group.lef
 PARTITION_SLOW_LIB ?= $(PARTITION_VIEWS)/lds_bank_group_slow.lib
 PARTITION_FAST_LIB ?= $(PARTITION_VIEWS)/lds_bank_group_fast.lib
+PARTITION_GDS ?= $(PARTITION_VIEWS)/final.gds
 export PARTITION_LEF PARTITION_SLOW_LIB PARTITION_FAST_LIB
 
 TOP_BUILD = $(BUILD)/taurage_lds
 TOP_FLOW = flow/taurage_lds/settings.tcl $(FLOW_COMMON)
 TOP_VIEWS = $(PARTITION_LEF) $(PARTITION_SLOW_LIB)
 TOP_PICTURE = doc/images/taurage_lds_placed.png
+TOP_ROUTED_PICTURE = doc/images/taurage_lds_routed.png
 
-.PHONY: picture-taurage_lds
+.PHONY: picture-taurage_lds picture-routed-taurage_lds
 
 # Every stage of the top reads the partition's slow view with the cell
 # libraries, and synthesis takes the partition as a black box timed by it.
 # The list is expanded here, because a += would add the view again at every
 # stage that make passes through.
 $(TOP_BUILD)/%: SLOW_LIBS := $(SLOW_LIBS) $(PARTITION_SLOW_LIB)
+$(TOP_BUILD)/%: FAST_LIBS := $(FAST_LIBS) $(PARTITION_FAST_LIB)
 
 $(TOP_BUILD)/synth.stamp: FORCE
 	@mkdir -p $(@D)
@@ -42,8 +45,21 @@ $(TOP_BUILD)/placed.stamp: $(TOP_BUILD)/pdn.odb FORCE
 		constraints/taurage_lds.func.sdc $(PLATFORM_VALUES)
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/placed.odb FORCE
-	@$(STAMP) $@ $< flow/taurage_lds/cts.tcl $(TOP_FLOW) $(TOP_VIEWS) \
-		constraints/taurage_lds.func.sdc $(PLATFORM_VALUES)
+	@$(STAMP) $@ $< flow/taurage_lds/cts.tcl $(TOP_FLOW) $(TOP_VIEWS) $(PARTITION_FAST_LIB) \
+		flow/common/clock.tcl constraints/taurage_lds.func.sdc $(PLATFORM_VALUES) \
+		--value "fast_libs=$(FAST_LIBS)"
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $< flow/taurage_lds/route.tcl $(TOP_FLOW) $(TOP_VIEWS) $(PARTITION_FAST_LIB) \
+		flow/common/report.tcl flow/common/repair.tcl constraints/taurage_lds.func.sdc \
+		$(PLATFORM_VALUES) --value "fast_libs=$(FAST_LIBS)"
+
+# Stream the routed top with the cells' layouts and the partition's own GDS
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PARTITION_GDS) scripts/merge_gds.py
+	@echo "== GDS of taurage_lds"
+	$(PYTHON) scripts/merge_gds.py --def $< --top taurage_lds --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(PARTITION_LEF) --gds $(CELL_GDS) $(PARTITION_GDS) \
+		--allow-empty 'fakeram7_.*' --output $@
 
 # Picture of the placed top. It is drawn at three times its final width,
 # because cells narrower than a pixel are not drawn, then scaled down and cut
@@ -57,6 +73,18 @@ $(TOP_PICTURE): $(TOP_BUILD)/placed.odb flow/taurage_lds/picture.tcl
 		PICTURE_WIDTH=4200 openroad -no_splash -exit flow/taurage_lds/picture.tcl \
 		> $(TOP_BUILD)/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
 	convert $(TOP_BUILD)/placed.png -resize 1400x -colors 16 $@
+	@ls -l $@
+
+# Picture of the routed top with its wires, drawn the same way
+picture-routed-taurage_lds: $(TOP_ROUTED_PICTURE)
+
+$(TOP_ROUTED_PICTURE): $(TOP_BUILD)/final.def flow/taurage_lds/picture.tcl
+	@mkdir -p $(@D)
+	@echo "== routed picture of taurage_lds"
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(TOP_BUILD)/routed.png PICTURE_WIRES=1 \
+		PICTURE_WIDTH=4200 openroad -no_splash -exit flow/taurage_lds/picture.tcl \
+		> $(TOP_BUILD)/picture_routed.log 2>&1 || { tail -20 $(TOP_BUILD)/picture_routed.log; exit 1; }
+	convert $(TOP_BUILD)/routed.png -resize 1400x -colors 16 $@
 	@ls -l $@
 
 .DEFAULT_GOAL := $(top_previous_goal)

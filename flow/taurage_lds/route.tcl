@@ -1,0 +1,105 @@
+# Top routing
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/taurage_lds/settings.tcl
+set timing_corners $repair_corners
+source $flow_dir/common/platform.tcl
+source $flow_dir/common/report.tcl
+source $flow_dir/common/repair.tcl
+set build $::env(BUILD_DIR)
+
+read_lef $::env(PARTITION_LEF)
+read_db $build/cts.odb
+set ::clock_tree_built 1
+source $flow_dir/common/timing.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clock_layer-$max_routing_layer
+
+# Route globally, and stop on any overflow
+global_route -congestion_iterations $route_congestion_iterations \
+    -congestion_report_file $build/route_congestion.rpt -verbose
+
+# Repair on the global routes
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -setup -repair_tns $repair_share
+repair_hold_both_modes $route_hold_margin $hold_cells
+global_connect
+
+# Route the repaired nets again
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max > $build/groute_wns.rpt
+report_tns >> $build/groute_wns.rpt
+report_worst_slack -min >> $build/groute_wns.rpt
+report_tns -min >> $build/groute_wns.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} \
+    -digits 1 > $build/groute_paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $build/groute_hold_paths.rpt
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# Stop before detailed routing while setup or hold is far from met, since
+# the detailed router takes most of the stage and its result would be
+# thrown away
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup_slack < -$route_slack_floor || $hold_slack < -$route_slack_floor} {
+    error [format "route: setup %.1f ps and hold %.1f ps on the global routes, beyond -%.1f ps" \
+        $setup_slack $hold_slack $route_slack_floor]
+}
+
+# Check antennas. The kit's LEF states no antenna rules, so none are
+# expected.
+set antennas [check_antennas -report_file $build/groute_antennas.rpt]
+if {$antennas} {
+    error "route: $antennas antenna violations, and the kit has no diode cell"
+}
+
+# Route in detail
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+detailed_route -check_only -output_drc $build/route_drc.rpt
+set stream [open $build/route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $stream]]
+close $stream
+puts "route: $violations violations after detailed routing"
+
+# Fill the rows
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Save the routed design before extraction
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# Time on extracted parasitics at both corners
+extract_parasitics -ext_model_file $::env(RC_RULES)
+write_spef $build/final.spef
+read_spef $build/final.spef
+report_clock_latency > $build/route_latency.rpt
+report_clock_skew >> $build/route_latency.rpt
+report_worst_slack -max > $build/route_wns.rpt
+report_tns >> $build/route_wns.rpt
+report_worst_slack -min >> $build/route_wns.rpt
+report_tns -min >> $build/route_wns.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} \
+    -digits 1 > $build/route_paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $build/route_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/route_electrical.rpt
+report_design_area > $build/route_area.rpt
+report_vt_mix $build/route_vt.rpt
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+if {$violations} {
+    error "route: $violations router violations remain"
+}
