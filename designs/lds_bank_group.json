@@ -44,9 +44,7 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_group0",
-    "plusargs": [
-      "+test=workload"
-    ]
+    "plusargs": ["+test=workload", "+test=conflicts", "+test=atomics", "+test=fp_add", "+test=subdword", "+test=permute", "+test=config", "+test=barrier", "+test=credits", "+test=reset", "+test=random +seed=1", "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7"]
   },
   "spec": "doc/interface.rst",
   "model": "model/lds_model.py",
