@@ -13,9 +13,9 @@ set strip_width 60.0
 set partition_channel 10.0
 set spine_height 70.0
 set band_width 40.0
-set band_density 50
+set band_density 35
 set spine_density 10
-set return_density 30
+set return_density 25
 # Rows stop 5.4 um short of the partitions' north and south edges, so that
 # the wires to the pass and slice pins can drop to the cells below them
 set pin_keepout 5.4
