@@ -106,7 +106,7 @@ def main():
             elif key in listed:
                 state = "open, listed in pending"
             else:
-                state = "FAIL"
+                state = f"FAIL, not listed in pending as {key}"
                 failures += 1
             print(f"flat {corner} {check} slack {slack:.2f} ps: {state}")
 
