@@ -7,8 +7,9 @@ through it: area and pins against the floorplan, timing budgets across the
 levels and corners, the clock and power plans, and the design's own hazards.
 Each finding below is a case that failed, and the specification has been
 fixed for every one. A second review covered the rules that the first left
-to the designers, and its cases are numbered 2.1 to 2.4. Any later change to
-the architecture is reviewed the same way and added here.
+to the designers, and its cases are numbered 2.1 to 2.4. Cases found later
+by layout runs are numbered from 3.1. Any later change to the architecture
+is reviewed the same way and added here.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -160,6 +161,21 @@ the architecture is reviewed the same way and added here.
      - These four operations skip the base addition and the limit check,
        and none of their lanes is dropped.
      - testbench runs permute and config
+   * - 3.1
+     - ``req_ready`` is its register ANDed with the ``rst_n`` pin. Both
+       ports are budgeted from the mean clock arrival of the top's
+       registers, about 575 ps, with zero minimum delays. With 5% OCV on
+       each side the path must be slower than hold and faster than setup
+       allows, and the two limits lie about 8 ps apart at SS. At FF, hold
+       needs more delay than SS setup allows (top-route-01 to 03: setup
+       -11.9 ps and hold -13.6 ps with the buffer that hold repair added).
+     - high
+     - ``req_ready`` comes from its register alone. The ``rst_n`` pin
+       blocks acceptance at the request registers' clock gate and clears the
+       ready register's input, so no transfer is taken at an edge where it
+       is low. A transfer offered at the first such edge, where
+       ``req_ready`` can still be high, is discarded.
+     - testbench run reset, unit testbench of the input stage
 
 The first review also left rules to the designers without a failing case.
 The interface specification now states each of them: credits and work in

@@ -46,8 +46,10 @@ Reset
 pin. The block has no reset synchronizer, so you must deliver ``rst_n``
 synchronous to ``clk`` and within its input budget. Hold it low for at least
 16 cycles, with ``clk`` running and ``scan_en`` at 0. The interface
-specification gives what the reset clears and what it keeps, and
-``req_ready`` stays low while ``rst_n`` is low.
+specification gives what the reset clears and what it keeps. No transfer is
+taken at an edge where ``rst_n`` is low, although ``req_ready`` can still be
+high at the first such edge, and it stays low from then until the reset
+ends.
 
 The sender on the request port and the receiver on the return port must be
 reset by the same reset as the block. Resetting the block alone while the
@@ -131,11 +133,8 @@ delay is 0 for hold. The block was timed with inputs driven by a
      - 3 ns
 
 Every input goes straight into a register at its pin, and every output comes
-from a register at its pin, except ``req_ready``. That output is gated by
-the ``rst_n`` pin, which makes a path from ``rst_n`` to ``req_ready``
-through the block. Its budget is 990 - 380 - 430 - 29.7 = 150 ps at
-1.01 GHz and 113 ps at 1.05 GHz, and the two pins are placed side by side for
-it.
+from a register at its pin. No path runs through the block from an input to
+an output.
 
 Pins and layers
 ===============

@@ -125,18 +125,16 @@ inside a dword. Byte k of a dword is bits ``[8*k +: 8]`` and halfword h is
 bits ``[16*h +: 16]``.
 
 Every functional input is captured in a register next to its pin, and every
-output comes from a register next to its pin. The one exception is
-``req_ready``, which is its register ANDed with the ``rst_n`` pin.
+output comes from a register next to its pin.
 
 Request handshake
 =================
 
-A transfer is accepted at an edge where ``req_valid`` and ``req_ready`` are
-both high. That edge is called edge 0 of the request. While ``req_ready`` is
-low you may change or withdraw the offered transfer, because only the
-accepting edge counts. ``req_ready`` depends combinationally on no input
-other than ``rst_n``. A sender may therefore wait for it before raising
-``req_valid``.
+A transfer is accepted at an edge where ``req_valid``, ``req_ready`` and
+``rst_n`` are all high. That edge is called edge 0 of the request. While
+``req_ready`` is low you may change or withdraw the offered transfer, because
+only the accepting edge counts. ``req_ready`` depends combinationally on no
+input. A sender may therefore wait for it before raising ``req_valid``.
 
 Operations
 ==========
@@ -883,8 +881,10 @@ not supported. ``scan_en`` must be 0 during a functional reset.
    * - Comparand register
      - Not defined.
 
-While ``rst_n`` is low, ``req_ready`` is low and no request is accepted at
-any edge where ``rst_n`` is sampled low. ``ret_credit`` and
+No request is accepted at an edge where ``rst_n`` is sampled low.
+``req_ready`` may still be high at the first such edge, because it comes
+from a register, and a transfer offered there is discarded. From the cycle
+after that edge until the reset ends, ``req_ready`` is low. ``ret_credit`` and
 ``bar_arrive_valid`` are ignored. ``ret_valid`` and ``bar_release`` may still
 be high in the cycle after the first edge at which ``rst_n`` is sampled low,
 and are low from then until the reset ends.

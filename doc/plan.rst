@@ -254,8 +254,7 @@ The west edge carries 3,015 pins: ``req_`` 1,588, ``ret_`` 1,067, ``bar_`` 21,
 ``clk`` and ``rst_n`` 2, and ``scan_`` 337. A vertical edge uses the
 horizontal layers M4 and M6. With a pin on every third track, the 350 um edge
 offers 350 / 0.144 + 350 / 0.192 = 2,430 + 1,822 = 4,252 sites, of which the
-pins use 71%. ``rst_n`` and ``req_ready`` are placed side by side, because
-``req_ready`` is gated combinationally by the ``rst_n`` pin.
+pins use 71%.
 
 Clocking
 ========
@@ -475,7 +474,13 @@ Reset
 
 ``rst_n`` is synchronous and active low. It is captured in a register at the
 west edge, and reaches the partitions through two more register stages. The
-minimum length covers those stages and the pipeline.
+minimum length covers those stages and the pipeline. The pin also blocks the
+request handshake directly, at the clock gate of the request registers and
+at the ready register's input, so that no transfer is taken at an edge where
+it is low. ``req_ready`` itself is a register output. A combinational path
+from ``rst_n`` to ``req_ready`` would have to fit between the hold and setup
+limits that the port budgets leave it, which lie about 8 ps apart at SS once
+5% OCV is applied to some 575 ps of clock tree on each side.
 
 .. list-table:: Minimum reset length
    :header-rows: 1

@@ -90,11 +90,12 @@ module lds_input_stage
   logic [ADDR_BITS-1:0]       hold_base;
   logic [LIMIT_BITS-1:0]      hold_limit;
 
-  // Gate the ready register with the reset pin as well, so that no transfer
-  // is taken at an edge where rst_n is low. This makes req_ready the one top
-  // port that does not come straight from a register.
-  assign req_ready = ready & pin_rst_n;
-  assign accept = req_valid & req_ready;
+  // Take no transfer at an edge where the reset pin is low. req_ready stays a
+  // plain register output, because a path from rst_n to req_ready could not
+  // meet both setup and hold within the port budgets at 5% OCV, and it may
+  // still be high at the first such edge.
+  assign req_ready = ready;
+  assign accept = req_valid & ready & pin_rst_n;
 
   // capture an accepted transfer at the pins
   lds_clock_gate u_pin_gate (
@@ -199,7 +200,7 @@ module lds_input_stage
       pin_valid <= 1'b0;
       hold_valid <= 1'b0;
     end else begin
-      ready <= ~hold_valid_next;
+      ready <= pin_rst_n & ~hold_valid_next;
       pin_fresh <= accept;
       pin_valid <= pin_valid_next;
       hold_valid <= hold_valid_next;
