@@ -101,6 +101,13 @@ the band's cap to 20%, which pushes the front end out of the strip (-97.2 ps
 at placement) and ends with 1,173 tracks over, 766 of them at the same
 corner. The flow keeps run 02's caps.
 
+Run 04 is run 02 with a placement density of 0.55 instead of 0.60, run from
+a copy of the flow. Its trial global route at placement ends with 27 tracks
+over and the routing stage's with 11, but it places at -248.8 ps and the
+tree stage ends at -48.6 ps setup (TNS -286 ps) and -6.8 ps hold, with
+588.3 and 596.3 ps of insertion. Run 02's density stays in the flow until
+the front end's setup has that margin.
+
 In run 01 the strip between y = 60 and 140 um holds 16,309 cells after the tree,
 1,535 of them hold buffers. The same settings gave 234 tracks over at the
 placement of ``top-congestion-02`` on three threads and 7,165 in run 01 on
