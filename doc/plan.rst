@@ -447,8 +447,10 @@ macros and about 10 mW for its logic over 14,250 um\ :sup:`2`, that is J =
 0.034 / 0.63 / 14,250 = 3.79 uA/um\ :sup:`2`. The power figure from the
 workload activity replaces these estimates.
 
-The partition grid uses M1 and M2 rails, M5 and M6 straps and its supply pins
-on M6. The macros connect through their M4 supply stripes to the M5 straps.
+The partition grid uses M1 and M2 rails, M5 straps every 2.7 um and M6
+straps every 5.4 um, and its supply pins on M6. At an M5 pitch of 5.4 um the
+rows beside a macro edge were fed from one side only, and a whole sign-off
+run read 1.0003% of drop on VSS there. The macros connect through their M4 supply stripes to the M5 straps.
 The top adds vertical M7 straps over the whole die, joined to the partitions'
 M6 pins at every crossing. Each rail's M7 straps cover 12.5% of the die width.
 With the kit's 12.53 ohm/um for a 32 nm M7 wire (0.40 ohm per square), that

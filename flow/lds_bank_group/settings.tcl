@@ -28,7 +28,10 @@ set scan_max_length 400
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 5.4
+# The M5 straps stand twice as close as the M6 ones. At 5.4 um the rails
+# beside a macro edge were fed from one side only, and the clock buffers there
+# dropped 7.0 mV on VSS (1.0003% against 1%).
+set m5_strap_pitch 2.7
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
