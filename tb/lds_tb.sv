@@ -146,6 +146,9 @@ module lds_tb;
   int reset_end_edge;
   bit ready_seen;
   bit checks_enabled;
+  int discarded_offers;
+  int discard_tag;
+  bit discard_seen;
 
   // scoreboard state
   logic [7:0]           memory_image [65536];
@@ -590,6 +593,9 @@ module lds_tb;
 
     transfers_received = transfers_received + 1;
     idle_cycles = 0;
+    if (discard_tag >= 0 && int'(ret_tag) == discard_tag) begin
+      fail($sformatf("transfer for tag %02h, which was offered only at the first reset edge", ret_tag));
+    end
 
     // receiver buffer
     if (receiver_arrivals.size() >= RECEIVER_DEPTH) begin
@@ -888,10 +894,17 @@ module lds_tb;
     history_edge[1] = -100;
   endfunction
 
+  // A handshake at an edge with rst_n low is no acceptance, and the request stays queued
   function automatic void reset_edge();
     reset_edges = reset_edges + 1;
-    if (req_ready) begin
-      fail("req_ready high at an edge where rst_n is low");
+    if (reset_edges == 1 && req_valid && req_ready) begin
+      discarded_offers = discarded_offers + 1;
+      if (discard_tag >= 0 && int'(req_tag) == discard_tag) begin
+        discard_seen = 1;
+      end
+    end
+    if (reset_edges >= 2 && req_ready) begin
+      fail($sformatf("req_ready high at reset edge %0d, after the first", reset_edges));
     end
     if (reset_edges == 1) begin
       flush_model();
@@ -2750,6 +2763,36 @@ module lds_tb;
     wait_idle();
     credit_audit("after an idle reset");
 
+    // case: a request offered at the first reset edge, while req_ready is still high
+    progress("request at the first reset edge");
+    configure(0, 0, 32'h10000, 0);
+    wait_idle();
+    @(negedge clk);
+    request = unit_stride(OP_ATOMIC_ADD | OP_RETURN_BIT, 0, 0, '1);
+    request.not_before = cycle + 2;
+    send(request);
+    discard_tag = last_tag();
+    discard_seen = 0;
+    @(negedge clk);
+    rst_n = 0;
+
+    // Withdraw the request after that edge, so that it is not offered again once the reset ends
+    @(negedge clk);
+    request_queue.delete();
+    repeat (RESET_LENGTH - 1) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1;
+    if (!discard_seen) begin
+      fail($sformatf("request tag %02h was not met by req_ready high at the first reset edge", discard_tag));
+    end else begin
+      progress($sformatf("tag %02h offered with req_ready high at the first reset edge", discard_tag));
+    end
+    configure(0, 0, 32'h10000, 0);
+    read_back(0, 4096);
+    wait_idle();
+    credit_audit("after a request at the first reset edge");
+    discard_tag = -1;
+
     // reset in mid-traffic, with credits held and arrivals counted
     progress("reset in mid-traffic");
     configure(2, 0, 0, 3);
@@ -3026,6 +3069,9 @@ module lds_tb;
     reset_end_edge = -100;
     ready_seen = 1;
     checks_enabled = 0;
+    discarded_offers = 0;
+    discard_tag = -1;
+    discard_seen = 0;
     /* verilator unroll_disable */
     for (int a = 0; a < 65536; a++) begin
       memory_image[a] = '0;
@@ -3105,7 +3151,8 @@ module lds_tb;
     if (expected_queue.size() != 0) begin
       fail($sformatf("%0d requests never returned", expected_queue.size()));
     end
-    progress($sformatf("%0d requests, %0d transfers, %0d cycles", requests_accepted, transfers_received, cycle));
+    progress($sformatf("%0d requests, %0d discarded at a first reset edge, %0d transfers, %0d cycles", requests_accepted,
+                       discarded_offers, transfers_received, cycle));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -129,7 +129,11 @@ module tb_lds_input_stage;
   logic [ADDR_BITS-1:0]  base_seen [int];
   int                    edge_number;
   int                    high_edges;
+  int                    low_edges;
   int                    accepted;
+  int                    discarded;
+  bit                    watch_discard;
+  bit                    discard_ready;
   int                    consumed;
   int                    longest_wait;
   int                    checks;
@@ -147,13 +151,25 @@ module tb_lds_input_stage;
     transfer_t item;
     edge_number++;
 
-    // never ready while the pin is low, ready two edges after it rises
+    // ready may be high only at the first low edge, and is ready two edges after the pin rises
     checks++;
-    if (!rst_n && req_ready !== 1'b0) begin
-      fail("req_ready high while rst_n is low");
+    if (!rst_n && low_edges >= 1 && req_ready !== 1'b0) begin
+      fail($sformatf("req_ready high at low edge %0d of rst_n", low_edges + 1));
     end
     if (rst_n && high_edges == 2 && req_ready !== 1'b1) begin
       fail("req_ready low in the cycle after the second edge out of reset");
+    end
+
+    // a transfer offered at the first low edge must leave no trace
+    if (watch_discard && !rst_n && low_edges == 0) begin
+      discard_ready = req_valid && req_ready;
+    end
+    if (watch_discard && !rst_n && low_edges >= 1) begin
+      checks++;
+      if (in_valid !== 1'b0 || config_valid !== 1'b0 || table_write_valid !== 1'b0) begin
+        fail($sformatf("discarded transfer seen at low edge %0d: in_valid=%b config_valid=%b table_write_valid=%b",
+                       low_edges + 1, in_valid, config_valid, table_write_valid));
+      end
     end
     high_edges = rst_n ? high_edges + 1 : 0;
 
@@ -192,8 +208,14 @@ module tb_lds_input_stage;
       end
     end
 
+    // a handshake counts only while the pin is high
+    if (req_valid && req_ready && !rst_n) begin
+      discarded++;
+    end
+    low_edges = rst_n ? 0 : low_edges + 1;
+
     // accepted transfer
-    if (req_valid && req_ready) begin
+    if (req_valid && req_ready && rst_n) begin
       accepted++;
       if (req_op == OP_CONFIG) begin
         if (req_mask[0]) begin
@@ -250,7 +272,7 @@ module tb_lds_input_stage;
     next_tag++;
     do begin
       #4;
-      if (req_ready) begin
+      if (req_ready && rst_n) begin
         @(negedge clk);
         break;
       end
@@ -289,7 +311,11 @@ module tb_lds_input_stage;
     unused_seed = $urandom(32'h1b0f_0004);
     edge_number = 0;
     high_edges = 0;
+    low_edges = 0;
     accepted = 0;
+    discarded = 0;
+    watch_discard = 1'b0;
+    discard_ready = 1'b0;
     consumed = 0;
     longest_wait = 0;
     checks = 0;
@@ -392,6 +418,50 @@ module tb_lds_input_stage;
       repeat (4) @(negedge clk);
     end
 
+    // a transfer at the first low edge of rst_n, with the buffer empty and req_ready high
+    $display("transfer at the first reset edge");
+    for (int round = 0; round < 2; round++) begin
+      logic [TAG_BITS-1:0] dropped_tag;
+      logic [TAG_BITS-1:0] load_tag;
+      in_ready = 1'b1;
+      repeat (4) @(negedge clk);
+      dropped_tag = next_tag;
+      next_tag++;
+      load_tag = next_tag;
+      base_seen.delete(int'(dropped_tag));
+      base_seen.delete(int'(load_tag));
+      req_valid = 1'b1;
+      req_op = (round == 0) ? OP_CONFIG : OP_LOAD_B32;
+      req_slot = SLOT_BITS'(3);
+      req_tag = dropped_tag;
+      req_mask = '1;
+      req_data[31:0] = 32'h0000_2460;
+      req_data[63:32] = 32'h0000_0400;
+      req_data[95:64] = 32'h0000_0007;
+      rst_n = 1'b0;
+      watch_discard = 1'b1;
+      discard_ready = 1'b0;
+      @(negedge clk);
+      req_valid = 1'b0;
+      if (!discard_ready) begin
+        fail("req_ready was not high at the first reset edge, so the discard case did not run");
+      end
+      repeat (15) @(negedge clk);
+      rst_n = 1'b1;
+      watch_discard = 1'b0;
+
+      // the slot must read as reset, and the tag must never reach decode
+      repeat (3) @(negedge clk);
+      offer(OP_LOAD_B32, 3, '1, 0, 0, 0);
+      repeat (4) @(negedge clk);
+      if (base_seen.exists(int'(dropped_tag)) || expected_queue.size() != 0) begin
+        fail($sformatf("discarded tag %02h reached decode", dropped_tag));
+      end
+      if (!base_seen.exists(int'(load_tag)) || base_seen[int'(load_tag)] != '0) begin
+        fail($sformatf("load tag %02h after the discard did not read the reset base of slot 3", load_tag));
+      end
+    end
+
     // nothing may be left behind
     in_ready = 1'b1;
     repeat (4) @(negedge clk);
@@ -399,7 +469,8 @@ module tb_lds_input_stage;
       fail($sformatf("%0d transfers never reached decode", expected_queue.size()));
     end
 
-    $display("input stage: %0d accepted, %0d decoded, %0d checks, %0d errors", accepted, consumed, checks, errors);
+    $display("input stage: %0d accepted, %0d discarded at reset, %0d decoded, %0d checks, %0d errors", accepted,
+             discarded, consumed, checks, errors);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
