@@ -23,3 +23,11 @@ top-place-13,2026-12-23,7ad6819,taurage_lds,place,-0.001,-0.001,-0.007,27294,,20
 top-cts-02,2026-12-23,7ad6819,taurage_lds,cts,-0.006,-0.010,-0.033,,,116586,
 top-place-14,2026-12-23,bf760de,taurage_lds,place,-0.007,-0.048,-0.007,55484,,115964,156692
 bg-eco-01,2026-12-23,c73f88d,lds_bank_group,eco,0.0287,0.000,0.0061,0,0,7590,35234
+top-congestion-01,2026-12-23,7ad6819,taurage_lds,place,-0.069,,,34084,,,
+top-congestion-02,2026-12-23,7ad6819,taurage_lds,place,0.027,,,234,,114182,
+top-congestion-03,2026-12-23,7ad6819,taurage_lds,place,-0.104,,,,,,
+top-route-01,2026-12-23,2ca9622,taurage_lds,cts,-0.022,-0.047,-0.014,1589,,,
+top-route-02,2026-12-23,2ca9622,taurage_lds,cts,-0.011,-0.016,-0.019,734,,,
+top-route-03,2026-12-23,2ca9622,taurage_lds,cts,-0.011,-0.011,-0.021,1173,,,
+top-route-04,2026-12-23,2ca9622,taurage_lds,cts,-0.049,-0.286,-0.007,11,,,
+top-route-05,2026-12-23,f98faf3,taurage_lds,cts,-0.0003,-0.0003,0.0068,591,,,
