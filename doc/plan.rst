@@ -156,8 +156,8 @@ band on M5 and M6.
 Top
 ---
 
-The top is a 2:1 rectangle of 700 x 350 um with every port and ``clk`` on the
-west edge. A strip 60 um wide along that edge holds the port registers, the
+The top is a 2:1 rectangle of 720 x 360 um with every port and ``clk`` on the
+west edge. A strip 80 um wide along that edge holds the port registers, the
 front end, the conflict scan, the barrier, the credit counter and the final
 return merge. East of it the eight partitions stand in two rows of four, with
 10 um channels between neighbours in a row, inside the 12 um allowed. The
@@ -172,23 +172,32 @@ a return channel along the die edge.
    * - Item
      - Size
    * - Strip
-     - 60 um
-   * - Four partitions and three 10 um channels
-     - 4 x 152.2 + 3 x 10 = 638.8 um
-   * - East margin
-     - 1.2 um
+     - 80 um
+   * - Four partitions and three channels of 9.8 um
+     - 4 x 152.2 + 3 x 9.8 = 638.1 um
    * - Width
-     - 700 um
+     - 720 um
    * - Two partition rows
-     - 2 x 97.2 = 194.4 um
+     - 2 x 79.1 = 158.2 um
    * - Spine
-     - 70 um
+     - 72.1 um
    * - Two return channels
-     - 2 x 40 = 80 um
-   * - Margin at the north and south edges
-     - 2 x 2.8 um
+     - 64.8 and 64.9 um
    * - Height
-     - 350 um
+     - 360 um
+
+The first estimate was 700 x 350 um with a 60 um strip and partitions 97.2
+um high. The partitions came out 79.1 um high at 56% of their synthesized
+area (6,406 um\ :sup:`2`), and the top's own logic came out at 69,000
+synthesized cells, about 2.5 times the estimate. In the 60 um strip the front
+end spread into the spine and the return channels, and the routing stage's
+global route stopped with 591 tracks over at the corner where the strip meets
+``u_group0`` and the spine (run ``top-route-05``). The 80 um strip of the
+720 x 360 um outline took that to 8 tracks and met setup and hold after the
+clock tree (``top-route-06``). At 56% the top's synthesized area and the
+eight partitions would fill about 219,000 um\ :sup:`2`, or 662 x 331 um at
+2:1, so the outline is set by the strip and the partition rows, not by the
+total area.
 
 The spine and the return channels run east to west. Their buses use the
 horizontal layers M2 (pitch 36 nm), M4 (48 nm) and M6 (64 nm). M4 and M6 are
@@ -252,9 +261,9 @@ Ports on the west edge
 
 The west edge carries 3,015 pins: ``req_`` 1,588, ``ret_`` 1,067, ``bar_`` 21,
 ``clk`` and ``rst_n`` 2, and ``scan_`` 337. A vertical edge uses the
-horizontal layers M4 and M6. With a pin on every third track, the 350 um edge
-offers 350 / 0.144 + 350 / 0.192 = 2,430 + 1,822 = 4,252 sites, of which the
-pins use 71%.
+horizontal layers M4 and M6. With a pin on every third track, the 360 um edge
+offers 360 / 0.144 + 360 / 0.192 = 2,500 + 1,875 = 4,375 sites, of which the
+pins use 69%.
 
 Clocking
 ========
@@ -465,9 +474,10 @@ load drops J R p\ :sup:`2` / 8 at its middle. Giving two thirds of the top's
 
    p = sqrt(8 x 6.3 mV / (3.79 uA/um2 x 3.2 ohm)) = 64 um
 
-The feed rows are therefore placed 60 um apart, with the outermost row at most
-30 um from the north and south edges (six rows, at y = 25, 85, 145, 205, 265
-and 325 um). That gives 5.5 mV in the M7 run (estimate). The top's supply pins
+The feed rows are therefore placed 60 um apart, six rows at y = 25, 85, 145,
+205, 265 and 325 um. On the 360 um outline the north row stands 35 um from
+the edge, 5 um more than the 30 um that this pitch allows, and the top's IR
+drop has not been measured on it yet. That gives 5.5 mV in the M7 run (estimate). The top's supply pins
 are M7 shapes at these points. If the top grid script changes the M7 coverage,
 the pitch scales with its square root.
 

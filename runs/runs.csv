@@ -31,3 +31,4 @@ top-route-02,2026-12-23,2ca9622,taurage_lds,cts,-0.011,-0.016,-0.019,734,,,
 top-route-03,2026-12-23,2ca9622,taurage_lds,cts,-0.011,-0.011,-0.021,1173,,,
 top-route-04,2026-12-23,2ca9622,taurage_lds,cts,-0.049,-0.286,-0.007,11,,,
 top-route-05,2026-12-23,f98faf3,taurage_lds,cts,-0.0003,-0.0003,0.0068,591,,,
+top-route-06,2026-12-23,f98faf3,taurage_lds,cts,0.0067,0.000,0.0076,8,,113469,

@@ -4,12 +4,12 @@
 set sdc_file constraints/taurage_lds.func.sdc
 
 # Floorplan
-set die_width 700.0
-set die_height 350.0
+set die_width 720.0
+set die_height 360.0
 set core_margin 1.08
 set partition_master lds_bank_group
 set partition_columns 4
-set strip_width 60.0
+set strip_width 80.0
 set partition_channel 10.0
 set spine_height 70.0
 set band_width 40.0
