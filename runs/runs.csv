@@ -32,3 +32,4 @@ top-route-03,2026-12-23,2ca9622,taurage_lds,cts,-0.011,-0.011,-0.021,1173,,,
 top-route-04,2026-12-23,2ca9622,taurage_lds,cts,-0.049,-0.286,-0.007,11,,,
 top-route-05,2026-12-23,f98faf3,taurage_lds,cts,-0.0003,-0.0003,0.0068,591,,,
 top-route-06,2026-12-23,f98faf3,taurage_lds,cts,0.0067,0.000,0.0076,8,,113469,
+bg-signoff-04,2026-12-23,91d769b,lds_bank_group,signoff,0.000036,0.000,0.0082,0,0,4726,25451
