@@ -51,8 +51,8 @@ ci-flow:
 	@echo "== layout flow"
 	@$(if $(filter yes,$(CI_TOP_ROUTE)),,echo "== the top's routing is not run (CI_TOP_ROUTE=$(CI_TOP_ROUTE)): taurage_lds stops at placement")
 	$(MAKE) route-$(PARTITION) abstract check-floorplan $(CI_TOP_TARGETS)
-	$(PYTHON) scripts/check_slack.py --level $(PARTITION) --stage route --checks setup,hold \
-		--report $(BUILD)/$(PARTITION)/route_wns.rpt
+	$(PYTHON) scripts/check_slack.py --level $(PARTITION) --stage eco --checks setup,hold \
+		--report $(BUILD)/$(PARTITION)/eco_wns.rpt
 	$(PYTHON) scripts/check_slack.py --level taurage_lds --stage $(CI_TOP_STAGE) --checks $(CI_TOP_CHECKS) \
 		--report $(BUILD)/taurage_lds/$(CI_TOP_STAGE)_wns.rpt
 	@$(MAKE) --no-print-directory ci-route-checks
