@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-``taurage_lds`` is a hard block of 700 x 350 um on ASAP7 that contains eight
+``taurage_lds`` is a hard block of 720 x 360 um on ASAP7 that contains eight
 placed copies of the partition ``lds_bank_group`` and 64 SRAM macros. Every
 port and the clock pin lie on its west edge, it routes on M1 to M7, and it
 runs from one clock. Its behaviour at the ports is given in the LDS interface
