@@ -14,11 +14,13 @@ SLVT_LIMIT = 32
 INSERTION_LIMIT = 650
 XSTATE_SEED ?= 1
 
-# Read the newest database of each level, and never build one. A stage run
-# again makes the later ones stale, so the newest file is taken, not the
-# furthest stage.
+# Read the furthest database of each level, and never build one. Run the
+# level's flow first: a stage that is run again leaves the later databases
+# in place until make redoes them. The newest file is not taken, since a
+# stage whose script changed may write a database identical to the last,
+# and the later stages then stand as they are.
 level_dbs = $(wildcard $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/placed.odb)
-latest_db = $(firstword $(if $(call level_dbs,$(1)),$(shell ls -t $(call level_dbs,$(1)))) $(BUILD)/$(1)/placed.odb)
+latest_db = $(firstword $(call level_dbs,$(1)) $(BUILD)/$(1)/placed.odb)
 
 # Write view $(3) (write_verilog or write_def) of database $(1) to $(2)
 export_view = mkdir -p $(dir $(2)) && printf 'read_db %s\n%s %s\n' $(1) $(3) $(2) > $(2).tcl && \
