@@ -74,13 +74,13 @@ for {set bank 0} {$bank < 4} {incr bank} {
 suppress_message PPL 70
 
 # Spread pins evenly along an edge of the core, alternating layers
-proc place_edge_pins {names edge} {
+proc place_edge_pins {names edge inset} {
     global core_margin core_width die_height pin_layers
-    set step [expr {$core_width / ([llength $names] + 1)}]
+    set step [expr {($core_width - 2 * $inset) / ([llength $names] + 1)}]
     set y [expr {$edge eq "north" ? $die_height : 0.0}]
     set index 0
     foreach name $names {
-        set x [expr {$core_margin + ($index + 1) * $step}]
+        set x [expr {$core_margin + $inset + ($index + 1) * $step}]
         set layer [lindex $pin_layers [expr {$index % [llength $pin_layers]}]]
         place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
         incr index
@@ -137,13 +137,13 @@ for {set lane 0} {$lane < 32} {incr lane} {
         lappend north clk rst_n scan_en pass_valid {*}[bus_bits pass_op] {*}[bus_bits group_id]
     }
 }
-place_edge_pins $north north
+place_edge_pins $north north $pass_pin_inset
 
 set south {}
 for {set lane 0} {$lane < 32} {incr lane} {
     lappend south {*}[lane_bits slice_data $lane]
 }
-place_edge_pins $south south
+place_edge_pins $south south 0.0
 
 # Check that every port got a pin
 set unplaced 0
