@@ -43,6 +43,27 @@ proc time_layout {spef} {
     read_spef -corner fast $spef
     return 1
 }
+
+# Route again where the routing stage left violations. The router keeps
+# every sound wire and routes the nets at each violation anew.
+proc count_violations {report} {
+    set stream [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+    return $count
+}
+detailed_route -check_only -output_drc $build/eco_mend_drc.rpt
+set mend_violations [count_violations $build/eco_mend_drc.rpt]
+puts "eco: $mend_violations violations on the routed layout"
+if {$mend_violations} {
+    detailed_route -output_drc $build/eco_mend_drc.rpt -bottom_routing_layer $min_routing_layer \
+        -top_routing_layer $max_routing_layer -droute_end_iter $mend_end_iteration -verbose 1 \
+        {*}$detail_route_args
+    source_hook POST_DETAIL_ROUTE_TCL
+    detailed_route -check_only -output_drc $build/eco_mend_drc.rpt
+    puts "eco: [count_violations $build/eco_mend_drc.rpt] violations after routing them again"
+}
+
 set extracted [time_layout $build/eco_input.spef]
 report_eco_state $build/eco_before.rpt
 report_worst_slack -max
@@ -132,9 +153,7 @@ if {[dict size $nets]} {
     source_hook POST_DETAIL_ROUTE_TCL
 }
 detailed_route -check_only -output_drc $build/eco_drc.rpt
-set stream [open $build/eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $stream]]
-close $stream
+set violations [count_violations $build/eco_drc.rpt]
 puts "eco: $violations violations after detailed routing"
 
 # Fill the rows

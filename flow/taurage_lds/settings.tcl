@@ -87,6 +87,8 @@ set route_slack_floor 400
 # Detailed routing gained nothing after its sixth iteration (420 to 510
 # violations over iterations 5 to 14), and each took three to five minutes
 set route_end_iteration 6
+# The ECO stage routes the nets at any violation left once more
+set mend_end_iteration 6
 set fill_cells {}
 foreach vt {L R SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
