@@ -53,3 +53,4 @@ top-place-14,2026-12-24,7eb6061,taurage_lds,groute,-0.241,,0.0080,,,,76793
 top-route-15,2026-12-24,5d4d899,taurage_lds,eco,-0.218,-19.908,0.0080,0,113,117262,76793
 bg-eco105-03,2026-12-24,5d4d899,lds_bank_group,eco,0.0004,0.000,0.0084,0,0,,37231
 top-route-16,2026-12-24,d14ea3b,taurage_lds,route,-0.093,-4.477,0.0080,0,214,117746,76793
+top-route-17,2026-12-24,e0c8547,taurage_lds,eco,-0.092,-3.253,0.0109,0,1,118475,77078

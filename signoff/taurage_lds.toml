@@ -1,6 +1,11 @@
 include = "signoff/taurage_lds.limits.toml"
 design = "designs/taurage_lds.json"
 
+# Allow the top's long single-core steps nine times the usual time. The
+# audit of its clocks ran past the 60 minutes that the default gave it in
+# top-signoff-04 and was still writing its table.
+patience = 9
+
 [files]
 synth = "build/taurage_lds/synth.v"
 def = "build/taurage_lds/final.def"
