@@ -207,7 +207,12 @@ strap end and a wire into a pass pin every 10.8 um along that edge. The
 strip's east side beside the west column is held at 20% density during
 global placement, so that the conflict scan's logic does not gather beside
 ``u_group0``, where all its nets into the spine climbed the strip and
-turned at the column's corner.
+turned at the column's corner. The partition's pass pins start 6 um inside
+each corner of its pass edge, one every 84 nm, so that the wires turning
+round the west column's corner do not cross the entries of the first pins.
+With the pins from 1.15 um on, the top's detailed routing left 113
+violations, 94 of them at that corner; with the inset it left 4
+(``top-route-17``).
 
 The partition corners sit on a 0.432 um step in x, which the sites and the M3
 and M5 tracks of the partition pins share. The west column also starts on an

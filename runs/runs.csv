@@ -54,3 +54,4 @@ top-route-15,2026-12-24,5d4d899,taurage_lds,eco,-0.218,-19.908,0.0080,0,113,1172
 bg-eco105-03,2026-12-24,5d4d899,lds_bank_group,eco,0.0004,0.000,0.0084,0,0,,37231
 top-route-16,2026-12-24,d14ea3b,taurage_lds,route,-0.093,-4.477,0.0080,0,214,117746,76793
 top-route-17,2026-12-24,e0c8547,taurage_lds,eco,-0.092,-3.253,0.0109,0,1,118475,77078
+bg-signoff-06,2026-12-24,b8e1c6f,lds_bank_group,signoff,0.022811,0.000,0.0085,0,0,4690,25451
