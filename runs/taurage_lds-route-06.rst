@@ -47,9 +47,10 @@ The last violation is a short between two M5 wires at (81.46, 141.64) um,
 0.6 um west of ``u_group0``'s corner. The flow's extraction still refuses
 the layout, so the ECO stage's timing is on placement estimates and it made
 no repair. The route stage repeated exactly when it was run a second time
-(the same counts at every iteration). The placement's tightest gcell is
-still at the corner (121%), and setup moves with the placement draw, so the
-better setup on the global routes is not credited to the change.
+(the same counts at every iteration), and so did the ECO stage (the same
+counts, report and slack). The placement's tightest gcell is still at the
+corner (121%), and setup moves with the placement draw, so the better setup
+on the global routes is not credited to the change.
 
 Not run on this layout: the whole sign-off of the top, and the partition's
 1.05 GHz ECO, whose run ``bg-eco105-03`` was made on the earlier pins.
