@@ -210,6 +210,8 @@ global placement, so that the conflict scan's logic does not gather beside
 turned at the column's corner. The partition's pass pins start 6 um inside
 each corner of its pass edge, one every 84 nm, so that the wires turning
 round the west column's corner do not cross the entries of the first pins.
+Its slice pins take the same inset, one every 135 nm, so that each lane's
+pass pins stay above the column where its slice pins leave.
 With the pins from 1.15 um on, the top's detailed routing left 113
 violations, 94 of them at that corner; with the inset it left 4
 (``top-route-17``).

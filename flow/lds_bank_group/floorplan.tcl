@@ -137,13 +137,13 @@ for {set lane 0} {$lane < 32} {incr lane} {
         lappend north clk rst_n scan_en pass_valid {*}[bus_bits pass_op] {*}[bus_bits group_id]
     }
 }
-place_edge_pins $north north $pass_pin_inset
+place_edge_pins $north north $pin_inset
 
 set south {}
 for {set lane 0} {$lane < 32} {incr lane} {
     lappend south {*}[lane_bits slice_data $lane]
 }
-place_edge_pins $south south 0.0
+place_edge_pins $south south $pin_inset
 
 # Check that every port got a pin
 set unplaced 0

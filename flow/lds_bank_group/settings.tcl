@@ -5,18 +5,21 @@ set sdc_file constraints/lds_bank_group.func.sdc
 
 # Floorplan
 set core_utilization 0.56
-# The core is 2778 sites wide. Less the pass edge's corner insets, that
-# leaves the 1637 north pins a slot every 84 nm, alternating between M3
-# and M5.
+# The core is 2778 sites wide. Less the corner insets, that leaves the
+# 1637 north pins a slot every 84 nm and the 1024 south pins one every
+# 135 nm, alternating between M3 and M5.
 set core_width 150.012
 set core_margin 1.08
 set macro_master fakeram7_256x32
 set macro_halo 1.08
 set pin_layers {M3 M5}
-# Keep the pass edge's pins away from its corners. At the top, wires from
-# the strip turn into the spine round the west column's corner, and with
-# pins from 1.15 um on they crossed the pins' entries there.
-set pass_pin_inset 6.0
+# Keep the pins away from the core's corners. At the top, wires from the
+# strip turn into the spine round the west column's corner, and with pass
+# pins from 1.15 um on they crossed the pins' entries there. The slice edge
+# takes the same inset, so that each lane's pass pins stay above the column
+# where its slice pins leave; with the pass edge alone inset, lane 0 stood
+# 6.41 um off its slice pins, more than the 4.76 um column.
+set pin_inset 6.0
 set north_ports {pass_* grant_* group_id* clk rst_n scan_en scan_in* scan_out*}
 set south_ports {slice_data*}
 set tap_master TAPCELL_ASAP7_75t_L
