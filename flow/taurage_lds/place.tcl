@@ -30,6 +30,48 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # Scan chains, stitched by location
 stitch_scan_chains $scan_chains $scan_max_length $build/scan_chains.rpt
 
+# Put a buffer behind each input port that drives more than registers and
+# buffers, so that the port meets one known load. In top-signoff-04,
+# req_valid and rst_n met gates directly. The buffers are kept out of the
+# later repairs, which would otherwise take them out again.
+proc buffer_ports_into_logic {buffer_master} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+            continue
+        }
+        if {[$bterm getName] in {clk scan_en}} {
+            continue
+        }
+        set logic 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$master isSequential] && ![regexp {^(BUF|HB)} [$master getName]]} {
+                set logic 1
+            }
+        }
+        if {!$logic} {
+            continue
+        }
+        insert_buffer -buffer_cell $buffer_master -net [$net getName] \
+            -buffer_name port_buffer_$count -net_name port_net_$count
+        set buffers {}
+        foreach iterm [[$bterm getNet] getITerms] {
+            lappend buffers [[$iterm getInst] getName]
+        }
+        if {[llength $buffers] != 1} {
+            error "place: [$bterm getName] meets [llength $buffers] cells after buffering, not one"
+        }
+        set_dont_touch [get_cells $buffers]
+        puts "place: [$bterm getName] buffered"
+        incr count
+    }
+    puts "place: $count input ports buffered"
+}
+buffer_ports_into_logic $port_buffer
+
 # Buffer trees and electrical repair. Case analysis keeps scan_en out of
 # repair, so it is lifted for this step to give scan_en its buffer tree.
 estimate_parasitics -placement

@@ -64,6 +64,7 @@ set place_density 0.60
 set repeater_distance 120
 set repair_share 10
 set congestion_iterations 50
+set port_buffer BUFx2_ASAP7_75t_R
 
 # Clock tree. Repair after the tree times both corners.
 set repair_corners {slow fast}
