@@ -22,9 +22,12 @@ TOP_ROUTED_PICTURE = doc/images/taurage_lds_routed.png
 # Every stage of the top reads the partition's slow view with the cell
 # libraries, and synthesis takes the partition as a black box timed by it.
 # The list is expanded here, because a += would add the view again at every
-# stage that make passes through.
-$(TOP_BUILD)/%: SLOW_LIBS := $(SLOW_LIBS) $(PARTITION_SLOW_LIB)
-$(TOP_BUILD)/%: FAST_LIBS := $(FAST_LIBS) $(PARTITION_FAST_LIB)
+# stage that make passes through. The values are private: else the
+# partition's own stages, reached as prerequisites of the top's GDS, took
+# them too, and their stamps changed, so that every make of the top laid the
+# partition out again.
+$(TOP_BUILD)/%: private SLOW_LIBS := $(SLOW_LIBS) $(PARTITION_SLOW_LIB)
+$(TOP_BUILD)/%: private FAST_LIBS := $(FAST_LIBS) $(PARTITION_FAST_LIB)
 
 $(TOP_BUILD)/synth.stamp: FORCE
 	@mkdir -p $(@D)
