@@ -23,6 +23,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 # set_routing_layers -clock alone left the leaf nets free.
 source_hook PRE_GLOBAL_ROUTE_TCL
 
+# Count fewer M7 tracks than the layer holds. Every vertical wire across a
+# partition runs on M7, between supply straps 0.544 um wide every 2.176 um.
+# With the whole layer counted, detailed routing left pairs of such wires
+# on one track for the whole height of a partition, 800 to 1,600 shorts over
+# the east end of u_group0 and the west end of the next column that no
+# iteration removed. A fifth of the tracks is kept free, so that the
+# crossings spread and each has a free track beside it.
+set_global_routing_layer_adjustment M7 0.2
+
 # Route globally, and stop on any overflow
 global_route -congestion_iterations $route_congestion_iterations \
     -congestion_report_file $build/route_congestion.rpt -verbose
