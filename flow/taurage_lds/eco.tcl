@@ -64,6 +64,44 @@ if {$mend_violations} {
     puts "eco: [count_violations $build/eco_mend_drc.rpt] violations after routing them again"
 }
 
+# Where violations are still left, take every wire off the nets that meet
+# them and route those nets anew from their guides, once. On top-route-17
+# the router's own repair kept one short between two M5 wires beside
+# u_group0's corner through all its iterations.
+proc violation_nets {report} {
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set names {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set name [string map {\\ {}} $name]
+        if {$name ni $names} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+if {[count_violations $build/eco_mend_drc.rpt]} {
+    set stripped 0
+    foreach name [violation_nets $build/eco_mend_drc.rpt] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: the violation report names net $name, which the design does not hold"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr stripped
+        }
+    }
+    puts "eco: $stripped nets at the violations left stripped of their wires"
+    detailed_route -output_drc $build/eco_mend_drc.rpt -bottom_routing_layer $min_routing_layer \
+        -top_routing_layer $max_routing_layer -droute_end_iter $mend_end_iteration -verbose 1 \
+        {*}$detail_route_args
+    source_hook POST_DETAIL_ROUTE_TCL
+    detailed_route -check_only -output_drc $build/eco_mend_drc.rpt
+    puts "eco: [count_violations $build/eco_mend_drc.rpt] violations after routing those nets anew"
+}
+
 set extracted [time_layout $build/eco_input.spef]
 report_eco_state $build/eco_before.rpt
 report_worst_slack -max
@@ -75,19 +113,22 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew, setup and hold on the extracted wires. Logic is only sized up
-# and buffered, so that the changes stay few and easy to prove. Each repair
-# runs only where its margin is missed, because hold repair also pads ends
-# that meet it narrowly.
+# Repair setup and hold on the extracted wires. Setup repair only changes a
+# cell for one of the same outline, mostly of another threshold voltage, so
+# that no cell moves and no wire is taken off, and it adds no buffers. Hold
+# repair adds delay cells. Each repair runs only where its margin is missed,
+# because hold repair also pads ends that meet it narrowly. Slew is not
+# repaired here: in top-route-20 a slew repair with a 10% margin buffered
+# 21,605 nets, most of them into or over the partitions, lost 330 ps of
+# setup on the way, and left 115,045 nets to route again, which detailed
+# routing did not close (52,606 violations after its fourth iteration).
 set eco_setup_margin 20
 set eco_hold_margin 5
-set eco_slew_margin 10
 global_route -start_incremental
 if {$extracted} {
-    repair_design_with_scan_enable -slew_margin $eco_slew_margin
     if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin} {
-        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
-            -skip_size_down -skip_buffer_removal
+        repair_timing -setup -setup_margin $eco_setup_margin -match_cell_footprint -skip_buffering \
+            -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffer_removal -skip_remap
     }
     if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_margin} {
         repair_hold_both_modes $eco_hold_margin $hold_cells
@@ -97,23 +138,40 @@ if {$extracted} {
 }
 global_connect
 
-# Sort the cells into new, resized and untouched
+# Sort the cells into new, resized, swapped and untouched. A swapped cell
+# took another threshold voltage of the same cell, whose outline and pins are
+# the same, so it stays in place and keeps its wires.
+proc cell_outline {master_name} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} outline
+    return $outline
+}
 set touched {}
+set swapped {}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    set master [[$inst getMaster] getName]
     if {![dict exists $before $name]} {
         lappend touched $inst
-    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        continue
+    }
+    set old_master [lindex [dict get $before $name] 0]
+    if {$old_master ne $master && [cell_outline $old_master] ne [cell_outline $master]} {
         lappend touched $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        continue
+    }
+    if {$old_master ne $master} {
+        lappend swapped $inst
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
 set total [dict size $before]
-puts [format "eco: %d of %d cells new or resized (%.2f%%)" [llength $touched] $total \
-    [expr {100.0 * [llength $touched] / $total}]]
+puts [format "eco: %d of %d cells new or resized (%.2f%%), %d more swapped in place (%.2f%%)" \
+    [llength $touched] $total [expr {100.0 * [llength $touched] / $total}] \
+    [llength $swapped] [expr {100.0 * [llength $swapped] / $total}]]
 
 # Legalize the new and resized cells around the locked ones
 detailed_placement
@@ -172,6 +230,7 @@ report_eco_state $build/eco_after.rpt
 set stream [open $build/eco_changes.rpt w]
 puts $stream "cells $total"
 puts $stream "changed [llength $touched]"
+puts $stream "swapped [llength $swapped]"
 puts $stream "moved [llength $moved]"
 puts $stream "nets_routed [dict size $nets]"
 close $stream
