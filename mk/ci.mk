@@ -2,7 +2,8 @@
 
 CI_OUT = $(BUILD)/ci
 CI_LEVELS = lds_bank_group taurage_lds
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Coverage is judged in CI since RTL freeze
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 UNIT_BENCHES = alu group top scan
 
 # CI takes the top through detailed routing, or to placement alone with
