@@ -55,3 +55,9 @@ bg-eco105-03,2026-12-24,5d4d899,lds_bank_group,eco,0.0004,0.000,0.0084,0,0,,3723
 top-route-16,2026-12-24,d14ea3b,taurage_lds,route,-0.093,-4.477,0.0080,0,214,117746,76793
 top-route-17,2026-12-24,e0c8547,taurage_lds,eco,-0.092,-3.253,0.0109,0,1,118475,77078
 bg-signoff-06,2026-12-24,b8e1c6f,lds_bank_group,signoff,0.022811,0.000,0.0085,0,0,4690,25451
+bg-signoff-07,2026-12-24,8221027,lds_bank_group,signoff,0.020940,0.000,0.0078,0,0,4688,25451
+top-route-18,2026-12-24,b07a536,taurage_lds,route,-0.101,-8.618,0.0067,0,1602,,76881
+top-route-19,2026-12-24,b07a536+32eef79,taurage_lds,route,-0.091,-2.418,0.0116,0,804,,75266
+top-route-20,2026-12-24,73f9745,taurage_lds,eco,-0.123,-6.831,0.0092,0,52606,,76881
+top-route-21,2026-12-24,73f9745+32eef79,taurage_lds,eco,-0.103,-4.983,0.0084,0,,,75266
+top-route-22,2026-12-24,9179117,taurage_lds,eco,-0.0559,-4.506,0.0091,0,0,118202,76881
