@@ -61,3 +61,5 @@ top-route-19,2026-12-24,b07a536+32eef79,taurage_lds,route,-0.091,-2.418,0.0116,0
 top-route-20,2026-12-24,73f9745,taurage_lds,eco,-0.123,-6.831,0.0092,0,52606,,76881
 top-route-21,2026-12-24,73f9745+32eef79,taurage_lds,eco,-0.103,-4.983,0.0084,0,,,75266
 top-route-22,2026-12-24,9179117,taurage_lds,eco,-0.0559,-4.506,0.0091,0,0,118202,76881
+top-eco-01,2026-12-25,4ca5614+scratch,taurage_lds,eco,-0.1012,-4.734,0.0092,0,0,,76881
+top-eco-02,2026-12-25,c08b491,taurage_lds,eco,-0.0560,-4.590,0.0091,0,0,,76881
