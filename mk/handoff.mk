@@ -6,7 +6,7 @@ handoff_previous_goal := $(.DEFAULT_GOAL)
 # Stages that take each level to its final layout. A later stage of a level,
 # such as the partition ECO, adds its target here.
 FINAL_TARGETS_lds_bank_group ?= route-lds_bank_group abstract
-FINAL_TARGETS_taurage_lds ?= route-taurage_lds
+FINAL_TARGETS_taurage_lds ?= route-taurage_lds abstract-taurage_lds
 FINAL_TARGETS = $(foreach level,$(LEVELS),$(FINAL_TARGETS_$(level)))
 SIGNOFF_JOBS ?= 4
 

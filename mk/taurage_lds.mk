@@ -8,6 +8,7 @@ PARTITION_VIEWS ?= $(BUILD)/lds_bank_group
 PARTITION_LEF ?= $(PARTITION_VIEWS)/lds_bank_group.lef
 PARTITION_SLOW_LIB ?= $(PARTITION_VIEWS)/lds_bank_group_slow.lib
 PARTITION_FAST_LIB ?= $(PARTITION_VIEWS)/lds_bank_group_fast.lib
+PARTITION_TYPICAL_LIB ?= $(PARTITION_VIEWS)/lds_bank_group_typical.lib
 PARTITION_GDS ?= $(PARTITION_VIEWS)/final.gds
 export PARTITION_LEF PARTITION_SLOW_LIB PARTITION_FAST_LIB
 
@@ -28,6 +29,7 @@ TOP_ROUTED_PICTURE = doc/images/taurage_lds_routed.png
 # partition out again.
 $(TOP_BUILD)/%: private SLOW_LIBS := $(SLOW_LIBS) $(PARTITION_SLOW_LIB)
 $(TOP_BUILD)/%: private FAST_LIBS := $(FAST_LIBS) $(PARTITION_FAST_LIB)
+$(TOP_BUILD)/%: private TYPICAL_LIBS := $(TYPICAL_LIBS) $(PARTITION_TYPICAL_LIB)
 
 $(TOP_BUILD)/synth.stamp: FORCE
 	@mkdir -p $(@D)
@@ -82,6 +84,26 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PARTITION_GDS) scripts/merge_gd
 	$(PYTHON) scripts/merge_gds.py --def $< --top taurage_lds --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(PARTITION_LEF) --gds $(CELL_GDS) $(PARTITION_GDS) \
 		--allow-empty 'fakeram7_.*' --blocks $(PARTITION) --output $@
+
+# Abstract of the routed top for chip integration: a LEF, and Liberty written
+# in one session for each corner, with the partitions timed by their views
+# of that corner
+TOP_ABSTRACT_CORNERS = slow fast typical
+TOP_ABSTRACT = $(TOP_BUILD)/taurage_lds.lef \
+	$(foreach corner,$(TOP_ABSTRACT_CORNERS),$(TOP_BUILD)/taurage_lds_$(corner).lib)
+
+.PHONY: abstract-taurage_lds
+abstract-taurage_lds: $(TOP_ABSTRACT)
+
+$(TOP_BUILD)/abstract.stamp: $(TOP_BUILD)/final.odb FORCE
+	@$(STAMP) $@ $< flow/taurage_lds/abstract.tcl $(TOP_FLOW) $(TOP_VIEWS) $(PARTITION_FAST_LIB) \
+		$(PARTITION_TYPICAL_LIB) constraints/taurage_lds.func.sdc $(PLATFORM_VALUES) \
+		--value "fast_libs=$(FAST_LIBS)" --value "typical_libs=$(TYPICAL_LIBS)"
+
+$(TOP_ABSTRACT) &: $(TOP_BUILD)/abstract.stamp
+	@echo "== abstract of taurage_lds"
+	@$(foreach corner,$(TOP_ABSTRACT_CORNERS),CORNER=$(corner) \
+		$(call layout,taurage_lds,abstract,$(@D),_$(corner)) &&) true
 
 # Picture of the placed top. It is drawn at three times its final width,
 # because cells narrower than a pixel are not drawn, then scaled down and cut
