@@ -39,6 +39,13 @@ paths and took 45 ps of setup. Before it, setup repair made up for them.
 The pin left, ``load_slew498006/A`` at 321.3 ps, is on a net that did not
 miss when the list was taken.
 
+A third scratch run (``top-eco-03``) added a second setup repair after the
+first, free to take cells of other outlines but still adding no buffers. It
+changed no cell: the first repair had reached -53.3 ps before routing, on
+the decode's field clock gate enable and ``ahead_blocked_loaded``, and
+sizing alone gains nothing more there. What is left needs buffers or the
+RTL.
+
 Why it is not in the flow of this landing: the whole sign-off of the top
 (``top-signoff-05``) was already running on ``top-route-22`` when this was
 found, and it takes over four hours, so the landed flow is the one that
