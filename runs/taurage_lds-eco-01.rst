@@ -46,6 +46,14 @@ the decode's field clock gate enable and ``ahead_blocked_loaded``, and
 sizing alone gains nothing more there. What is left needs buffers or the
 RTL.
 
+A fourth (``top-eco-04``) let that second repair add buffers as well. It
+reached +10.3 ps before routing, with 10,895 buffers and 20,973 cells
+resized, 20.9% of the cells changed or swapped in all, but 34,940 nets had
+to be routed again and detailed routing left 134 violations (87,177 after
+its first pass), so the flow's extraction refused the result. Buffering
+within reach of the router needs a far smaller share, such as a repair of
+the worst ends only.
+
 Why it is not in the flow of this landing: the whole sign-off of the top
 (``top-signoff-05``) was already running on ``top-route-22`` when this was
 found, and it takes over four hours, so the landed flow is the one that
