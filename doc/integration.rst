@@ -187,7 +187,7 @@ while ``scan_en`` is high.
 Hand-off views
 ==============
 
-``make handoff`` builds each level to its final layout, with the partition's
+``make handoff`` builds each level to its final layout, with each level's
 abstract, and then copies what you need into ``build/handoff``. It fails, and
 names every file that is missing, if any view of either level could not be
 built. ``make signoff`` builds the same views from a clean checkout and runs
@@ -223,9 +223,13 @@ signed off.
 
 LEVEL is ``taurage_lds`` for the block and ``lds_bank_group`` for the
 partition. The partition's views are those that the top reads, and are
-handed over with the top's. The block's own LEF and Liberty come from an
-abstract stage of the top, which the flow does not have yet, so ``make
-handoff`` fails on them until it does.
+handed over with the top's. The block's own LEF and Liberty come from the
+top's abstract stage (``make abstract-taurage_lds``), which times the routed
+top one corner a session with the partitions by their views of that corner,
+from the functional constraints without ``set_driving_cell``. The model
+leaves out path exceptions with ``-through`` or ``-to``, so it may be
+tighter than the block. The top's views are of a layout that is not signed
+off (see the README's status).
 
 Both revisions are handed over, the 1.01 GHz base and the 1.05 GHz ECO
 revision, each with its own set of views and with the record of its ECO
