@@ -11,5 +11,5 @@ synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_THREADS=$(THREADS) \
 	test $${PIPESTATUS[0]} -eq 0
 
 # Layout stage $(2) of level $(1) in folder $(3), logged with suffix $(4)
-layout = LEVEL=$(1) BUILD_DIR=$(3) \
+layout = LEVEL=$(1) BUILD_DIR=$(3) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" \
 	laypnr -threads $(THREADS) -no_splash -exit -log $(3)/$(2)$(4).log flow/$(1)/$(2).tcl
