@@ -139,7 +139,7 @@ ABSTRACT = $(PARTITION_DIR)/$(PARTITION).lef \
 abstract: $(ABSTRACT)
 
 $(PARTITION_DIR)/abstract.stamp: $(PARTITION_DIR)/final.odb FORCE
-	@$(STAMP) $@ $< flow/$(PARTITION)/abstract.tcl flow/$(PARTITION)/settings.tcl $(FLOW_COMMON) \
+	@$(STAMP) $@ $< flow/$(PARTITION)/abstract.tcl flow/common/abstract.tcl flow/$(PARTITION)/settings.tcl $(FLOW_COMMON) \
 		constraints/$(PARTITION).func.sdc $(PLATFORM_VALUES) \
 		--value "fast_libs=$(FAST_LIBS)" --value "typical_libs=$(TYPICAL_LIBS)"
 

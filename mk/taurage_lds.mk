@@ -96,7 +96,7 @@ TOP_ABSTRACT = $(TOP_BUILD)/taurage_lds.lef \
 abstract-taurage_lds: $(TOP_ABSTRACT)
 
 $(TOP_BUILD)/abstract.stamp: $(TOP_BUILD)/final.odb FORCE
-	@$(STAMP) $@ $< flow/taurage_lds/abstract.tcl $(TOP_FLOW) $(TOP_VIEWS) $(PARTITION_FAST_LIB) \
+	@$(STAMP) $@ $< flow/taurage_lds/abstract.tcl flow/common/abstract.tcl $(TOP_FLOW) $(TOP_VIEWS) $(PARTITION_FAST_LIB) \
 		$(PARTITION_TYPICAL_LIB) constraints/taurage_lds.func.sdc $(PLATFORM_VALUES) \
 		--value "fast_libs=$(FAST_LIBS)" --value "typical_libs=$(TYPICAL_LIBS)"
 
