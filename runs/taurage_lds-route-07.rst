@@ -97,3 +97,13 @@ as prerequisites of the top's GDS, so their stamps changed and every make
 of the top laid the partition out again: the same bytes after six minutes,
 and in CI beside the partition's own checks. The values are now private to
 the top's targets (commit 8dea99d).
+
+Make exports no private value to a recipe, so from that commit on a top
+stage run again got the global lists, without the partition's timing
+views: a re-layout of the top's placement came out different (its first
+global placement already differed, and the tool's log read no partition
+Liberty). The layout command now passes each target's own lists (commit
+bfd3627). From the databases of ``top-route-22``, make with that change
+found every layout stamp unchanged, gave the same synthesis netlists and
+the same DEF, netlist and Liberty views; only the GDS files differ, in the
+dates they carry.
