@@ -16,7 +16,7 @@ of the top, and by 01:37 it had covered 518 of them (functional mode) and
 838 (shift mode) in a second pass, with no verdict yet, when it was stopped
 to make room for ``top-signoff-06``. At that pace the audit step needs about
 4.5 h, and a whole run of the top, with its DRC and routing checks, well
-over the six hours that a working session leaves before landing. The
+over six hours. The
 early run of the same SDC, exception and constraint checks on the placed top
 takes under ten minutes and passes (CI).
 
