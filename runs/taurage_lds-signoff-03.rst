@@ -37,8 +37,8 @@ RTL and netlist equivalence and gate-level simulation
 
 ``signoff run signoff/taurage_lds.toml --only
 routing,lvs,parasitics,slack,electrical,corners,power,ir,grid,macros,levels
--j 9``, on ``top-route-22``, started at 01:38 UTC with nothing else running.
-Peak memory of the machine stayed at 21 GB.
+-j 9``, on ``top-route-22``, started at 01:38 UTC.
+Memory in use on the machine peaked at 30 GB, with two check builds beside it.
 
 It passed grid (1,940 s), macros, power and corners, and found every one of
 the top's loaded nets extracted, so the parasitics row of pending went.
