@@ -66,4 +66,4 @@ top-eco-02,2026-12-25,c08b491,taurage_lds,eco,-0.0560,-4.590,0.0091,0,0,,76881
 bg-eco105-04,2026-12-25,8221027,lds_bank_group,signoff,0.010388,0.000,0.0077,0,0,4688,25451
 top-eco-03,2026-12-25,c08b491+scratch,taurage_lds,eco,-0.0560,-4.590,0.0091,0,0,,76881
 top-eco-04,2026-12-25,c08b491+scratch,taurage_lds,eco,,,,0,134,,76881
-top-signoff-06,2026-12-25,9179117,taurage_lds,signoff,-0.056382,-3.893,,0,,,
+top-signoff-06,2026-12-25,9179117,taurage_lds,signoff,-0.056382,-3.893,0.0072,0,0,,

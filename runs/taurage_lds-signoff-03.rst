@@ -50,12 +50,16 @@ reports at -55.9 ps. TT, FF and hold are met in both modes. Slew misses on
 73 pins at SS, the worst ``u_scan.u_scan.u_launch_gate.u_icg/SE`` at 622 ps,
 most of them scan enable pins of ``u_scan``; the port buffers that
 ``top-signoff-04`` asked for are there. The routing check's first pass, over
-the west 33 um of the die, found 56 rule markers (27 end-of-line
+the west 33 um of the die, listed 56 rule markers (27 end-of-line
 keep-out, 12 minimum width, 8 metal spacing, 6 corner spacing, 3 end-of-line
-spacing) where the router's own check finds none. LVS passed (7,836 s),
+spacing), but the check passed in the end (10,204 s), with no open or
+short. LVS passed (7,836 s),
 so its pending row went. Static IR drop failed: 4.30% on VDD, 30.1 mV at
 ``u_group3``, and 4.78% on VSS, 33.4 mV at ``u_group4``, against 1.5%
 (6,811 s); ``top-signoff-04`` had passed it on ``top-route-15``, and the
-cause was not looked into in this round. Routing and levels had not ended
-when the round was landed, 2 h 15 min in; DRC and the audits were left out
-(``runs/excerpts/taurage_lds-signoff-06.txt``).
+cause was not looked into in this round. Levels passed, since
+``bg-signoff-07`` judged the partition GDS that the top reads. With routing
+and levels passing, their pending rows went. The run ended ``SIGNOFF FAIL``
+at 04:48 UTC, on its IR drop, on the slack and slew misses, and on the rows
+for LVS, parasitics, routing and levels that it found nothing under; DRC
+and the audits were left out (``runs/excerpts/taurage_lds-signoff-06.txt``).
