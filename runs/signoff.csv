@@ -36,15 +36,15 @@ taurage_lds,bench_bytes_per_cycle,128
 taurage_lds,bench_cycles,1823
 taurage_lds,bench_read_latency_cycles,8
 taurage_lds,bytes_per_bank_per_cycle,4
-taurage_lds,cell_area_um2,21517.7
+taurage_lds,cell_area_um2,20935.8
 taurage_lds,core_area_um2,256801
 taurage_lds,die_area_um2,259200
 taurage_lds,excepted_endpoints,208
 taurage_lds,exceptions,4
-taurage_lds,hold_slack_ns,0.007159
+taurage_lds,hold_slack_ns,0.006478
 taurage_lds,period_ns,0.99
-taurage_lds,power_mw,550.509
-taurage_lds,setup_slack_ns,-0.056382
+taurage_lds,power_mw,93.7234
+taurage_lds,setup_slack_ns,0.001955
 taurage_lds,synth_cells,76873
 taurage_lds,timed_endpoints,77592
-taurage_lds,wire_length_um,4.83838e+06
+taurage_lds,wire_length_um,4.84304e+06
