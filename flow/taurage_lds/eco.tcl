@@ -69,27 +69,10 @@ if {$extracted} {
     # from -43.4 to -67.7 ps (top-eco-05).
     set slew_limit 320
     set slew_share 0.98
+    set miss_nets [slew_miss_nets $slew_limit $slew_share 0 $build/eco_slew_misses.rpt]
+    puts "eco: [dict size $miss_nets] nets within [expr {round(100 * (1 - $slew_share))}]% of the slew limit or over it"
     unset_case_analysis [get_ports scan_en]
     set_max_transition [expr {$slew_share * $slew_limit}] [current_design]
-    report_check_types -max_slew -violators > $build/eco_slew_misses.rpt
-    set stream [open $build/eco_slew_misses.rpt]
-    set miss_nets [dict create]
-    foreach line [split [read $stream] "\n"] {
-        if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
-            continue
-        }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-        }
-        if {$inst eq "NULL"} {
-            error "eco: no instance $inst_name in the slew report"
-        }
-        set net [[$inst findITerm $pin_name] getNet]
-        dict set miss_nets [$net getName] $net
-    }
-    close $stream
-    puts "eco: [dict size $miss_nets] nets within [expr {round(100 * (1 - $slew_share))}]% of the slew limit or over it"
     set held_nets [hold_other_nets $miss_nets]
     repair_design
     foreach net $held_nets {
@@ -267,6 +250,81 @@ write_verilog $build/final.v
 # Time the result at both corners
 time_layout $build/final.spef
 
+# Give the long wires whose far end comes over 88% of the slew limit the
+# strongest buffer of their driver's Vt, where a buffer drives them, and
+# route the nets of those drivers again. The sign-off's extraction lumps a
+# long wire's straight runs into single resistors (1,125 ohm in one piece on
+# net491334), where this stage's extraction cuts them into pieces of about
+# 49 ohm, so their far ends read slower there: rebuffer733441/A on
+# top-route-23 read 336.6 ps at sign-off and 299.8 ps here, and 309.2 ps at
+# sign-off with a BUFx16f in place of its BUFx6f. The wires run from the
+# spine over a partition to a return channel, with no row between to hold a
+# buffer: one placed halfway was legalized beside the driver and read
+# 342.7 ps (top-eco-27), and a route at twice the width and spacing came
+# out longer and read 467.1 ps (top-eco-28). This comes after routing, so
+# that the repairs above run their former course: a slew repair of such
+# nets ahead of them turned the setup repair's course and cost 5.8 ps of
+# setup (top-eco-25) and left that net as it was.
+set long_wire 150
+set long_share 0.88
+set long_wire_driver BUFx16f
+set long_nets {}
+if {$extracted} {
+    set long_nets [slew_miss_nets $slew_limit $long_share $long_wire $build/eco_long_slew_misses.rpt]
+}
+puts "eco: [dict size $long_nets] nets over [expr {round(100 * $long_share)}]% of the slew limit\
+    with wires of $long_wire um or more"
+set long_drivers {}
+dict for {name net} $long_nets {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|R|SL)$} $master -> vt]
+                && $master ne "${long_wire_driver}_ASAP7_75t_$vt"} {
+            lappend long_drivers $inst ${long_wire_driver}_ASAP7_75t_$vt
+            puts "eco: $name driven by [$inst getName], $master to be ${long_wire_driver}_ASAP7_75t_$vt"
+        } else {
+            puts "eco: $name driven by [$inst getName], $master kept"
+        }
+    }
+}
+if {[llength $long_drivers]} {
+    remove_fillers
+    global_route -start_incremental
+    foreach {inst master} $long_drivers {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+    }
+    set long_drivers [dict keys $long_drivers]
+
+    # Legalize the new drivers around all other cells, and route their nets
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {$inst ni $long_drivers && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set long_routed [dict create]
+    foreach inst $long_drivers {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set long_routed [$net getName] $net
+            }
+        }
+    }
+    set long_routing [route_and_save $long_routed]
+    incr stripped [dict get $long_routing stripped]
+    set violations [dict get $long_routing violations]
+}
+
 # Swap the cells of the paths within 3 ps of missing setup on the routed
 # wires for SLVT, in place, so that no wire changes, until none is left to
 # swap. The margin is for sign-off's own extraction, which read top-route-22
@@ -295,6 +353,7 @@ puts $stream "moved [llength $moved]"
 puts $stream "nets_routed [dict size $nets]"
 puts $stream "nets_unwired $unwired"
 puts $stream "nets_stripped $stripped"
+puts $stream "long_wire_drivers [llength $long_drivers]"
 close $stream
 report_clock_latency > $build/eco_latency.rpt
 report_clock_skew >> $build/eco_latency.rpt

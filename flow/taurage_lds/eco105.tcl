@@ -206,58 +206,6 @@ proc size_up_path {end_pin setup_margin hold_guard} {
     return $changes
 }
 
-# Take the wires off the given nets, route them globally and in detail,
-# route the nets at any violation anew up to three times, fill the rows,
-# save the design and time it on its extraction. Returns the nets without
-# wires before detailed routing, the violations left and the nets stripped.
-# On top-eco105-02 one round of routing anew left 5 of 7 violations at the
-# corner of the strip beside u_group0.
-proc route_and_save {nets} {
-    global block build min_routing_layer max_routing_layer route_end_iteration detail_route_args fill_cells
-    dict for {name net} $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "eco: [dict size $nets] nets to route again"
-    global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-    set unwired 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" \
-            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            incr unwired
-        }
-    }
-    puts "eco: $unwired nets without wires before detailed routing"
-    if {$unwired} {
-        detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
-            -top_routing_layer $max_routing_layer -droute_end_iter $route_end_iteration -verbose 1 \
-            {*}$detail_route_args
-        source_hook POST_DETAIL_ROUTE_TCL
-    }
-    detailed_route -check_only -output_drc $build/eco_drc.rpt
-    set violations [count_violations $build/eco_drc.rpt]
-    puts "eco: $violations violations after detailed routing"
-    set stripped 0
-    foreach attempt {1 2 3} {
-        if {!$violations} {
-            break
-        }
-        incr stripped [reroute_violation_nets $build/eco_drc.rpt]
-        set violations [count_violations $build/eco_drc.rpt]
-    }
-
-    # Fill the rows, save the design and time it
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
-    write_db $build/final.odb
-    write_def $build/final.def
-    write_verilog $build/final.v
-    time_layout $build/final.spef
-    return [dict create unwired $unwired violations $violations stripped $stripped nets [dict size $nets]]
-}
-
 # Count the cells added, removed, resized, swapped to another threshold
 # voltage and moved since the records, and all that changed in one of these
 # ways

@@ -90,6 +90,95 @@ proc hold_other_nets {free_nets} {
     return $held
 }
 
+# List the nets with a pin over share of the slew limit, with scan_en free,
+# and write those pins to the report. With min_length above 0, only nets
+# whose routed wire is at least that many um long are listed.
+proc slew_miss_nets {limit share min_length report} {
+    global block
+    set dbu [$block getDbUnitsPerMicron]
+    unset_case_analysis [get_ports scan_en]
+    set_max_transition [expr {$share * $limit}] [current_design]
+    report_check_types -max_slew -violators > $report
+    set_max_transition $limit [current_design]
+    set_case_analysis 0 [get_ports scan_en]
+    set stream [open $report]
+    set miss_nets [dict create]
+    foreach line [split [read $stream] "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+            continue
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: no instance $inst_name in the slew report"
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        if {$min_length > 0} {
+            set wire [$net getWire]
+            if {$wire eq "NULL" || [odb::dbWire_getLength $wire] < $min_length * $dbu} {
+                continue
+            }
+        }
+        dict set miss_nets [$net getName] $net
+    }
+    close $stream
+    return $miss_nets
+}
+
+# Take the wires off the given nets, route them globally and in detail,
+# route the nets at any violation anew up to three times, fill the rows,
+# save the design and time it on its extraction. Returns the nets without
+# wires before detailed routing, the violations left and the nets stripped.
+# On top-eco105-02 one round of routing anew left 5 of 7 violations at the
+# corner of the strip beside u_group0.
+proc route_and_save {nets} {
+    global block build min_routing_layer max_routing_layer route_end_iteration detail_route_args fill_cells
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [dict size $nets] nets to route again"
+    global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+    set unwired 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" \
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unwired
+        }
+    }
+    puts "eco: $unwired nets without wires before detailed routing"
+    if {$unwired} {
+        detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+            -top_routing_layer $max_routing_layer -droute_end_iter $route_end_iteration -verbose 1 \
+            {*}$detail_route_args
+        source_hook POST_DETAIL_ROUTE_TCL
+    }
+    detailed_route -check_only -output_drc $build/eco_drc.rpt
+    set violations [count_violations $build/eco_drc.rpt]
+    puts "eco: $violations violations after detailed routing"
+    set stripped 0
+    foreach attempt {1 2 3} {
+        if {!$violations} {
+            break
+        }
+        incr stripped [reroute_violation_nets $build/eco_drc.rpt]
+        set violations [count_violations $build/eco_drc.rpt]
+    }
+
+    # Fill the rows, save the design and time it
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    write_db $build/final.odb
+    write_def $build/final.def
+    write_verilog $build/final.v
+    time_layout $build/final.spef
+    return [dict create unwired $unwired violations $violations stripped $stripped nets [dict size $nets]]
+}
+
 # Swap the cells on the worst path into each end under the given setup slack
 # for their twins of threshold voltage $to_vt, clock gates, clock drivers
 # and, if asked, registers aside. Only cells of the voltages in $from_vts
