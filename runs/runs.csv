@@ -95,3 +95,8 @@ top-eco105-08,2026-12-25,cf548cb,taurage_lds,eco,-0.0133,-0.015,0.0063,0,0,11766
 top-timing-23,2026-12-25,67c06d6,taurage_lds,signoff,0.001955,0.000,0.0065,0,0,,
 top-signoff-07,2026-12-25,9179117,taurage_lds,signoff,-0.056382,-3.893,0.0072,0,0,,
 top-eco-25,2026-12-25,dec9f08,taurage_lds,eco,-0.0026,-0.003,0.0057,0,0,,76881
+top-eco-26,2026-12-25,7c0ba74,taurage_lds,eco,0.00192,0.000,0.0077,0,0,117622,76881
+top-timing-24,2026-12-25,7c0ba74,taurage_lds,signoff,-0.000248,0.000,0.0066,0,0,,
+top-eco-27,2026-12-25,86ff98f+scratch,taurage_lds,eco,0.00317,0.000,0.0077,0,0,117621,76881
+top-eco-28,2026-12-25,86ff98f+scratch,taurage_lds,eco,0.00317,0.000,0.0077,0,0,117620,76881
+top-eco-29,2026-12-25,86ff98f,taurage_lds,eco,0.00318,0.000,0.0077,0,0,117622,76881

@@ -412,6 +412,9 @@ set routing [route_and_save $nets]
 set late_setup_margin 3
 set routed_sizing {}
 foreach pass {1 2} {
+    if {![dict get $routing extracted]} {
+        error "eco: [dict get $routing violations] router violations left, so no timing on routed wires"
+    }
     if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $late_setup_margin} {
         break
     }
@@ -456,12 +459,16 @@ foreach pass {1 2} {
     }
     set pass_routing [route_and_save $nets]
     dict set routing violations [dict get $pass_routing violations]
+    dict set routing extracted [dict get $pass_routing extracted]
     dict incr routing stripped [dict get $pass_routing stripped]
     if {![llength $pass_sizing]} {
         break
     }
 }
 set violations [dict get $routing violations]
+if {![dict get $routing extracted]} {
+    error "eco: $violations router violations left, so no timing on routed wires"
+}
 
 # Swap the paths within 3 ps of missing setup on the routed wires in place,
 # RVT to LVT first and then to SLVT within the share, registers in a second

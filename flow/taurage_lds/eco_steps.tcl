@@ -128,11 +128,12 @@ proc slew_miss_nets {limit share min_length report} {
 }
 
 # Take the wires off the given nets, route them globally and in detail,
-# route the nets at any violation anew up to three times, fill the rows,
+# route the nets at any violation anew up to six times, fill the rows,
 # save the design and time it on its extraction. Returns the nets without
-# wires before detailed routing, the violations left and the nets stripped.
-# On top-eco105-02 one round of routing anew left 5 of 7 violations at the
-# corner of the strip beside u_group0.
+# wires before detailed routing, the violations left, the nets stripped and
+# whether the layout was extracted. On top-eco105-02 one round of routing
+# anew left 5 of 7 violations at the corner of the strip beside u_group0,
+# and on top-eco105-09 three rounds left 4 of 13.
 proc route_and_save {nets} {
     global block build min_routing_layer max_routing_layer route_end_iteration detail_route_args fill_cells
     dict for {name net} $nets {
@@ -160,7 +161,7 @@ proc route_and_save {nets} {
     set violations [count_violations $build/eco_drc.rpt]
     puts "eco: $violations violations after detailed routing"
     set stripped 0
-    foreach attempt {1 2 3} {
+    foreach attempt {1 2 3 4 5 6} {
         if {!$violations} {
             break
         }
@@ -175,8 +176,9 @@ proc route_and_save {nets} {
     write_db $build/final.odb
     write_def $build/final.def
     write_verilog $build/final.v
-    time_layout $build/final.spef
-    return [dict create unwired $unwired violations $violations stripped $stripped nets [dict size $nets]]
+    set extracted [time_layout $build/final.spef]
+    return [dict create unwired $unwired violations $violations stripped $stripped nets [dict size $nets] \
+        extracted $extracted]
 }
 
 # Swap the cells on the worst path into each end under the given setup slack
