@@ -100,3 +100,6 @@ top-timing-24,2026-12-25,7c0ba74,taurage_lds,signoff,-0.000248,0.000,0.0066,0,0,
 top-eco-27,2026-12-25,86ff98f+scratch,taurage_lds,eco,0.00317,0.000,0.0077,0,0,117621,76881
 top-eco-28,2026-12-25,86ff98f+scratch,taurage_lds,eco,0.00317,0.000,0.0077,0,0,117620,76881
 top-eco-29,2026-12-25,86ff98f,taurage_lds,eco,0.00318,0.000,0.0077,0,0,117622,76881
+top-route-24,2026-12-25,86ff98f,taurage_lds,eco,0.00318,0.000,0.0077,0,0,117622,76881
+top-timing-25,2026-12-25,86ff98f,taurage_lds,signoff,0.001943,0.000,0.0065,0,0,,
+top-eco105-09,2026-12-25,86ff98f,taurage_lds,eco,-0.0127,-0.019,0.0064,0,0,117777,76881

@@ -76,3 +76,48 @@ were)::
     rebuffer733441/A    336.6   314.7    309.2
     _079021_/A          316.5   293.4    288.4
     rebuffer733345/A    295.3   280.4    276.9
+
+Result: top-route-24
+--------------------
+
+``make route-taurage_lds abstract-taurage_lds THREADS=6`` at commit
+86ff98f, on a copy of the build folder of ``top-route-23``, redid the ECO
+stage alone and wrote the DEF of ``top-eco-29`` byte for byte. That layout
+is ``top-route-24``: the route stage of ``top-route-23`` and this ECO stage.
+Its figures:
+
+- ``top-timing-25`` (``signoff run --only parasitics,slack,electrical -j
+  2``, 49 minutes): slack passes in both modes at SS, TT and FF, setup
+  +1.9 ps and hold +6.5 ps. The electrical check finds no pin over any
+  limit; it failed only on the pending row of the slew pin, which is now
+  removed.
+- The stage's own timing: setup +3.18 ps, hold +7.72 ps, no pin over the
+  slew, capacitance or fanout limits, no router violation. 3,938 of 172,914
+  cells new or resized (2.28%) and 8,787 swapped in place, as on
+  ``top-route-23``, then 10 drivers sized and 74 cells swapped to SLVT after
+  routing.
+- ``make checks``: no control output unknown after reset, 168 chains of at
+  most 311 flops shifted (16 of at most 289 per partition), SLVT 31.3% at the
+  top and 12.6% in the partition, insertion at most 590.2 ps, flat timing
+  +2.97 ps setup and +20.81 ps hold at SS and +252.22 and +6.47 ps at FF,
+  and spread IR drop 1.017% on VDD and 1.186% on VSS.
+- ``make equivalence-taurage_lds``: the final netlist is proved equal to the
+  RTL (``EQUIVALENCE PASS taurage_lds``).
+
+Not run on ``top-route-24``: the sign-off's placement, macro, grid, routing,
+DRC, LVS, IR, power, corner and audit checks. The whole run
+``top-signoff-08`` judged ``top-route-23``, which differs from it in the 10
+sized drivers and the routes of their 20 nets.
+
+The 1.05 GHz stage on top-route-24
+----------------------------------
+
+``make eco105-taurage_lds THREADS=4`` on ``top-route-24`` (``top-eco105-09``)
+stopped with an error: its first routing left 4 of 13 router violations after
+three rounds of routing their nets anew, extraction refused the layout
+(RCX-0577), the routed sizing pass then sized 1,166 cells on placement
+estimates, and the stage's SLVT guard stopped it at 32.41%, after a second
+pass had routed clean. Its timing on that pass's extraction read setup
+-12.7 ps and hold +6.4 ps. Commit b739a9b gives the
+rounds of routing anew six tries, and makes the 1.05 GHz stage stop with the
+count of violations rather than size on estimates.

@@ -203,52 +203,12 @@ foreach name $trimmed_nets {
         dict set nets $name $net
     }
 }
-dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "eco: [dict size $nets] nets to route again"
-
-# Route the changed nets, globally and then in detail
-global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-
-# Count the nets without wires. The incremental global route also takes the
-# wires off nets that it routes anew beside the changed ones.
-set unwired 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" \
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unwired
-    }
-}
-puts "eco: $unwired nets without wires before detailed routing"
-if {$unwired} {
-    detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
-        -top_routing_layer $max_routing_layer -droute_end_iter $route_end_iteration -verbose 1 \
-        {*}$detail_route_args
-    source_hook POST_DETAIL_ROUTE_TCL
-}
-detailed_route -check_only -output_drc $build/eco_drc.rpt
-set violations [count_violations $build/eco_drc.rpt]
-puts "eco: $violations violations after detailed routing"
-set stripped 0
-if {$violations} {
-    set stripped [reroute_violation_nets $build/eco_drc.rpt]
-}
-
-# Fill the rows
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# Save the final design before extraction
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
-
-# Time the result at both corners
-time_layout $build/final.spef
+# Route the changed nets, globally and then in detail, fill the rows, save
+# the design and time it at both corners
+set routing [route_and_save $nets]
+set unwired [dict get $routing unwired]
+set violations [dict get $routing violations]
+set stripped [dict get $routing stripped]
 
 # Give the long wires whose far end comes over 88% of the slew limit the
 # strongest buffer of their driver's Vt, where a buffer drives them, and
@@ -328,9 +288,10 @@ if {[llength $long_drivers]} {
 # Swap the cells of the paths within 3 ps of missing setup on the routed
 # wires for SLVT, in place, so that no wire changes, until none is left to
 # swap. The margin is for sign-off's own extraction, which read top-route-22
-# 0.5 ps worse than this stage. Registers are left to a second round, since
-# a faster register shortens the scan path to its successor. Each round is
-# taken back if hold then misses its margin.
+# 0.5 ps, top-route-23 1.2 ps and top-eco-26 2.2 ps worse than this stage.
+# Registers are left to a second round, since a faster register shortens
+# the scan path to its successor. Each round is taken back if hold then
+# misses its margin.
 set late_setup_margin 3
 set late_swaps {}
 foreach skip_registers {1 0} {

@@ -143,6 +143,9 @@ proc route_and_save {nets} {
     }
     puts "eco: [dict size $nets] nets to route again"
     global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+
+    # Count the nets without wires. The incremental global route also takes
+    # the wires off nets that it routes anew beside the given ones.
     set unwired 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" \
