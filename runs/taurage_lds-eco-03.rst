@@ -82,7 +82,9 @@ Result: top-route-24
 
 ``make route-taurage_lds abstract-taurage_lds THREADS=6`` at commit
 86ff98f, on a copy of the build folder of ``top-route-23``, redid the ECO
-stage alone and wrote the DEF of ``top-eco-29`` byte for byte. That layout
+stage alone and wrote the DEF of ``top-eco-29`` byte for byte, and so did
+the same target at commit e7c55f6, which routes the stage's
+changed nets through the procedure that the 1.05 GHz stage uses. That layout
 is ``top-route-24``: the route stage of ``top-route-23`` and this ECO stage.
 Its figures:
 

@@ -130,6 +130,8 @@ top-eco105-05   -15.4  -39.6   +6.5   5     0    5,343 (3.06%)  31.9%  13.0
 top-eco105-06   --     --      --     --    7    --             --     10.6
 top-eco105-07   -13.3  -14.8   +6.3   2     0    5,221 (2.99%)  31.9%  12.8
 top-eco105-08   -13.3  -14.8   +6.3   2     0    5,221 (2.99%)  31.9%  16.3
+top-eco105-09   --     --      --     --    0    --             32.4%  --
+top-eco105-10   -12.4  -19.6   +6.3   4     0    5,231 (3.00%)  31.9%  19.5
 ==============  =====  ======  =====  ====  ===  =============  =====  ====
 
 No run left a pin over the slew, capacitance or fanout limits. Global
@@ -205,3 +207,62 @@ Open and unchecked
   from its own build folder, and were not rebuilt from the partition's
   1.01 GHz layout. Their slow-corner run reads setup -2.4 ps inside the block
   on its own extraction, where sign-off read +10.4 ps.
+
+On top-route-24
+---------------
+
+``top-route-24`` (``runs/taurage_lds-eco-03.rst``) gives ten long wires of
+the 1.01 GHz top a ``BUFx16f`` driver, so the 1.05 GHz stage starts from
+a slightly different layout. ``make eco105-taurage_lds THREADS=4`` at
+commit 86ff98f (``top-eco105-09``) stopped: three rounds of routing the
+violation nets anew left 4 of 13, extraction refused the layout, the first
+routed pass sized 1,166 cells on placement estimates, and the SLVT guard
+ended the stage at 32.41%. With six rounds and no pass on estimates
+(commit b739a9b), the same target at commit e7c55f6 (``top-eco105-10``)
+routed clean in the sixth round (13, 14, 3, 4, 6, 2, 0 violations), sized
+40 and 5 cells in its two routed passes, and ends at setup -12.4 ps on four
+ends::
+
+    u_scan.u_decode.u_fields_gate.u_icg/ENA              -12.4
+    u_scan.u_scan.ahead_blocked_loaded[18]$_DFF_P_/D     -6.3
+    u_scan.u_scan.ahead_blocked_loaded[22]$_DFF_P_/D     -0.8
+    u_scan.u_scan.ahead_blocked_loaded[3]$_DFF_P_/D      -0.1
+
+It has no pin over the slew, capacitance or fanout limits, SLVT is 31.9% in
+the stage's count, and 5,231 of 174,609 cells changed (3.00%). ``make
+eco105-equivalence-taurage_lds`` proves its netlist equal to the RTL, and
+``make eco105-flat-timing`` reads setup -12.37 ps and hold +20.63 ps at SS,
++213.74 and +5.45 ps at FF. The stage took 19.5 minutes within 5.7 GB. It
+needed all six rounds of routing anew, so it is close to failing on any
+change of its start layout. The DEF of the 1.01 GHz top that it started
+from is the one of commit 86ff98f.
+
+Probe of the field clock gate
+-----------------------------
+
+A timing-only session on the final database and parasitics of
+``top-eco105-08`` (scratch, no layout change) looked at the gate whose
+enable is the worst end. ``u_scan.u_decode.u_fields_gate.u_icg`` is an
+``ICGx8DC`` whose clock arrives at 349.9 ps (SS) and which clocks 1,587
+registers through two ``BUFx16f`` and four more levels. The worst path
+out of those registers has -0.03 ps of setup at SS, so their clock cannot
+come later, and the gate cannot be clocked later from the tree.
+
+The cells of the ``DC`` family ask for 58 to 140 ps of setup at the enable
+in the SS tables, and ``ICGx3`` to ``ICGx5`` for 36 to 89 ps. Each swap
+below replaced the gate alone, on the same wires::
+
+    Cell        Enable slack  Gated clock  Worst setup  Worst hold (SS, FF)
+    ICGx8DC     -13.29        377.3        -13.29       +20.73, +6.34
+    ICGx5p33DC  -12.66        384.7        -12.66       +12.55, +6.34
+    ICGx5       +11.74        390.1        -17.37       +5.89, +4.62
+    ICGx4       +11.87        394.5        -23.68       -0.36, +2.37
+    ICGx3       +13.42        404.1        -36.67       -13.24, -3.31
+
+An ``ICGx5`` meets the enable with 11.7 ps to spare but drives the two
+``BUFx16f`` 12.8 ps later, which the registers' own paths do not absorb.
+Two ``ICGx5`` gates each driving one ``BUFx16f`` would share the load; a
+session that added the second gate by netlist edits gave no usable figure,
+because the new nets had no extracted wires. The fix stays open: a cloned
+gate, placed and routed in the ECO stage, or an enable computed a cycle
+earlier in the RTL, which is a change after freeze.
