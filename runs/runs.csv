@@ -104,3 +104,6 @@ top-route-24,2026-12-25,86ff98f,taurage_lds,eco,0.00318,0.000,0.0077,0,0,117622,
 top-timing-25,2026-12-25,86ff98f,taurage_lds,signoff,0.001943,0.000,0.0065,0,0,,
 top-eco105-09,2026-12-25,86ff98f,taurage_lds,eco,-0.0127,-0.019,0.0064,0,0,117777,76881
 top-eco105-10,2026-12-25,e7c55f6,taurage_lds,eco,-0.0124,-0.020,0.0063,0,0,117668,76881
+top-signoff-08,2026-12-25,7d7dad7,taurage_lds,signoff,0.001955,0.000,0.0065,0,0,,
+top-layout-24,2026-12-25,e7c55f6,taurage_lds,signoff,,,,0,,,
+top-ir-24,2026-12-25,e7c55f6,taurage_lds,signoff,,,,,,,
