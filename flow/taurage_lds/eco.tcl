@@ -69,27 +69,10 @@ if {$extracted} {
     # from -43.4 to -67.7 ps (top-eco-05).
     set slew_limit 320
     set slew_share 0.98
+    set miss_nets [slew_miss_nets $slew_limit $slew_share 0 $build/eco_slew_misses.rpt]
+    puts "eco: [dict size $miss_nets] nets within [expr {round(100 * (1 - $slew_share))}]% of the slew limit or over it"
     unset_case_analysis [get_ports scan_en]
     set_max_transition [expr {$slew_share * $slew_limit}] [current_design]
-    report_check_types -max_slew -violators > $build/eco_slew_misses.rpt
-    set stream [open $build/eco_slew_misses.rpt]
-    set miss_nets [dict create]
-    foreach line [split [read $stream] "\n"] {
-        if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
-            continue
-        }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-        }
-        if {$inst eq "NULL"} {
-            error "eco: no instance $inst_name in the slew report"
-        }
-        set net [[$inst findITerm $pin_name] getNet]
-        dict set miss_nets [$net getName] $net
-    }
-    close $stream
-    puts "eco: [dict size $miss_nets] nets within [expr {round(100 * (1 - $slew_share))}]% of the slew limit or over it"
     set held_nets [hold_other_nets $miss_nets]
     repair_design
     foreach net $held_nets {
@@ -220,59 +203,95 @@ foreach name $trimmed_nets {
         dict set nets $name $net
     }
 }
-dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# Route the changed nets, globally and then in detail, fill the rows, save
+# the design and time it at both corners
+set routing [route_and_save $nets]
+set unwired [dict get $routing unwired]
+set violations [dict get $routing violations]
+set stripped [dict get $routing stripped]
+
+# Give the long wires whose far end comes over 88% of the slew limit the
+# strongest buffer of their driver's Vt, where a buffer drives them, and
+# route the nets of those drivers again. The sign-off's extraction lumps a
+# long wire's straight runs into single resistors (1,125 ohm in one piece on
+# net491334), where this stage's extraction cuts them into pieces of about
+# 49 ohm, so their far ends read slower there: rebuffer733441/A on
+# top-route-23 read 336.6 ps at sign-off and 299.8 ps here, and 309.2 ps at
+# sign-off with a BUFx16f in place of its BUFx6f. The wires run from the
+# spine over a partition to a return channel, with no row between to hold a
+# buffer: one placed halfway was legalized beside the driver and read
+# 342.7 ps (top-eco-27), and a route at twice the width and spacing came
+# out longer and read 467.1 ps (top-eco-28). This comes after routing, so
+# that the repairs above run their former course: a slew repair of such
+# nets ahead of them turned the setup repair's course and cost 5.8 ps of
+# setup (top-eco-25) and left that net as it was.
+set long_wire 150
+set long_share 0.88
+set long_wire_driver BUFx16f
+set long_nets {}
+if {$extracted} {
+    set long_nets [slew_miss_nets $slew_limit $long_share $long_wire $build/eco_long_slew_misses.rpt]
+}
+puts "eco: [dict size $long_nets] nets over [expr {round(100 * $long_share)}]% of the slew limit\
+    with wires of $long_wire um or more"
+set long_drivers {}
+dict for {name net} $long_nets {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|R|SL)$} $master -> vt]
+                && $master ne "${long_wire_driver}_ASAP7_75t_$vt"} {
+            lappend long_drivers $inst ${long_wire_driver}_ASAP7_75t_$vt
+            puts "eco: $name driven by [$inst getName], $master to be ${long_wire_driver}_ASAP7_75t_$vt"
+        } else {
+            puts "eco: $name driven by [$inst getName], $master kept"
+        }
     }
 }
-puts "eco: [dict size $nets] nets to route again"
-
-# Route the changed nets, globally and then in detail
-global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-
-# Count the nets without wires. The incremental global route also takes the
-# wires off nets that it routes anew beside the changed ones.
-set unwired 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" \
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unwired
+if {[llength $long_drivers]} {
+    remove_fillers
+    global_route -start_incremental
+    foreach {inst master} $long_drivers {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
     }
-}
-puts "eco: $unwired nets without wires before detailed routing"
-if {$unwired} {
-    detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
-        -top_routing_layer $max_routing_layer -droute_end_iter $route_end_iteration -verbose 1 \
-        {*}$detail_route_args
-    source_hook POST_DETAIL_ROUTE_TCL
-}
-detailed_route -check_only -output_drc $build/eco_drc.rpt
-set violations [count_violations $build/eco_drc.rpt]
-puts "eco: $violations violations after detailed routing"
-set stripped 0
-if {$violations} {
-    set stripped [reroute_violation_nets $build/eco_drc.rpt]
-}
+    set long_drivers [dict keys $long_drivers]
 
-# Fill the rows
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# Save the final design before extraction
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
-
-# Time the result at both corners
-time_layout $build/final.spef
+    # Legalize the new drivers around all other cells, and route their nets
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {$inst ni $long_drivers && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set long_routed [dict create]
+    foreach inst $long_drivers {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set long_routed [$net getName] $net
+            }
+        }
+    }
+    set long_routing [route_and_save $long_routed]
+    incr stripped [dict get $long_routing stripped]
+    set violations [dict get $long_routing violations]
+}
 
 # Swap the cells of the paths within 3 ps of missing setup on the routed
 # wires for SLVT, in place, so that no wire changes, until none is left to
 # swap. The margin is for sign-off's own extraction, which read top-route-22
-# 0.5 ps worse than this stage. Registers are left to a second round, since
-# a faster register shortens the scan path to its successor. Each round is
-# taken back if hold then misses its margin.
+# 0.5 ps, top-route-23 1.2 ps and top-eco-26 2.2 ps worse than this stage.
+# Registers are left to a second round, since a faster register shortens
+# the scan path to its successor. Each round is taken back if hold then
+# misses its margin.
 set late_setup_margin 3
 set late_swaps {}
 foreach skip_registers {1 0} {
@@ -295,6 +314,7 @@ puts $stream "moved [llength $moved]"
 puts $stream "nets_routed [dict size $nets]"
 puts $stream "nets_unwired $unwired"
 puts $stream "nets_stripped $stripped"
+puts $stream "long_wire_drivers [llength $long_drivers]"
 close $stream
 report_clock_latency > $build/eco_latency.rpt
 report_clock_skew >> $build/eco_latency.rpt
