@@ -172,7 +172,7 @@ doc/images/%_routed.png: $(BUILD)/%/final.def
 # Checks of the placed partition
 check-floorplan: check-floorplan-$(PARTITION)
 check-floorplan-%: $(BUILD)/%/placed.odb
-	$(PYTHON) scripts/check_floorplan.py --settings flow/$*/settings.tcl \
+	$(PYTHON) scripts/check_floorplan.py --level $* --settings flow/$*/settings.tcl \
 		--report $(BUILD)/$*/floorplan.rpt --chains $(BUILD)/$*/scan_chains.rpt \
 		--lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --def $(BUILD)/$*/placed.def
 

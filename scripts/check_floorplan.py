@@ -9,14 +9,31 @@ import sys
 
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
                 "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
-ALLOWED_ORIENTATIONS = ("N", "FN")
-LAYER_LIMIT = 6
+SUPPLY_PINS = ("VDD", "VSS")
+BUFFER_DEPTH = 8
+
+# Partition targets
+PARTITION_ORIENTATIONS = ("N", "FN")
+PARTITION_LAYER_LIMIT = 6
 SHORTEST_ROW_UM = 14.0
 UTILIZATION_TOLERANCE = 0.01
 
 
+class Unreadable(Exception):
+    pass
+
+
+class Table(dict):
+    def __init__(self, source):
+        super().__init__()
+        self.source = source
+
+    def __missing__(self, key):
+        raise Unreadable(f"{self.source} has no {key}")
+
+
 def read_settings(path):
-    settings = {}
+    settings = Table(path)
     for line in path.read_text().splitlines():
         match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
         if match:
@@ -28,7 +45,7 @@ def read_settings(path):
 
 
 def read_report(path):
-    report = {}
+    report = Table(path)
     for line in path.read_text().splitlines():
         words = line.split()
         if len(words) == 2:
@@ -37,7 +54,7 @@ def read_report(path):
 
 
 def read_lef_sizes(paths):
-    sizes = {}
+    sizes = Table("the LEF files")
     for path in paths:
         name = None
         for line in pathlib.Path(path).read_text().splitlines():
@@ -53,47 +70,80 @@ def section(text, name):
     start = re.search(rf"^{name}\s+\d+\s*;", text, re.M)
     end = re.search(rf"^END {name}\b", text, re.M)
     if not start or not end:
-        return ""
+        raise Unreadable(f"no {name} section")
     return text[start.end():end.start()]
+
+
+def entries(text, name):
+    chunks = [chunk for chunk in section(text, name).split(";") if chunk.strip()]
+    declared = int(re.search(rf"^{name}\s+(\d+)\s*;", text, re.M)[1])
+    if len(chunks) != declared:
+        raise Unreadable(f"{name} declares {declared} entries, {len(chunks)} found")
+    return chunks
+
+
+def search(pattern, text, what):
+    match = re.search(pattern, text, re.M)
+    if not match:
+        raise Unreadable(f"no {what}")
+    return match
+
+
+# Pin shapes turn with the pin's orientation
+PIN_TURNS = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x),
+             "E": lambda x, y: (y, -x), "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+             "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x)}
 
 
 def read_def(path):
     text = path.read_text()
     design = {}
-    design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
-    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["name"] = search(r"^DESIGN (\S+)", text, "DESIGN statement")[1]
+    design["dbu"] = int(search(r"UNITS DISTANCE MICRONS (\d+)", text, "UNITS statement")[1])
+    die = search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, "DIEAREA statement")
     design["die"] = tuple(int(value) for value in die.groups())
 
     design["rows"] = []
     for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         x, y, count, _, step, _ = (int(value) for value in match.groups())
         design["rows"].append((x, y, count * step))
+    if not design["rows"]:
+        raise Unreadable("no ROW statements")
 
     design["components"] = {}
-    for entry in section(text, "COMPONENTS").split(";"):
+    for entry in entries(text, "COMPONENTS"):
         match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
-        if match:
-            name, master, status, x, y, orientation = match.groups()
-            design["components"][name] = (master, status, int(x), int(y), orientation)
+        if not match:
+            raise Unreadable(f"component not placed: {' '.join(entry.split())[:120]}")
+        name, master, status, x, y, orientation = match.groups()
+        design["components"][name] = (master, status, int(x), int(y), orientation)
 
     design["pins"] = {}
-    for entry in section(text, "PINS").split(";"):
+    design["pin_layers"] = {}
+    for entry in entries(text, "PINS"):
         name = re.search(r"-\s+(\S+)", entry)
         layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
-        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
         if not name:
-            continue
+            raise Unreadable(f"pin without a name: {' '.join(entry.split())[:120]}")
         box = None
         if layer and place:
             x, y = int(place[1]), int(place[2])
-            box = (x + int(layer[2]), y + int(layer[3]), x + int(layer[4]), y + int(layer[5]))
+            corners = [PIN_TURNS[place[3]](int(layer[2]), int(layer[3])),
+                       PIN_TURNS[place[3]](int(layer[4]), int(layer[5]))]
+            box = (x + min(corners[0][0], corners[1][0]), y + min(corners[0][1], corners[1][1]),
+                   x + max(corners[0][0], corners[1][0]), y + max(corners[0][1], corners[1][1]))
         design["pins"][name[1]] = (layer[1] if layer else None, box)
+        design["pin_layers"][name[1]] = set(re.findall(r"\+\s+LAYER\s+(\S+)", entry))
 
     design["nets"] = {}
-    for entry in section(text, "NETS").split(";"):
+    for entry in entries(text, "NETS"):
         name = re.search(r"-\s+(\S+)", entry)
-        if name:
-            design["nets"][name[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
+        if not name:
+            raise Unreadable(f"net without a name: {' '.join(entry.split())[:120]}")
+        design["nets"][name[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
+    design["port_nets"] = {pin: net for net, connections in design["nets"].items()
+                           for instance, pin in connections if instance == "PIN"}
     design["layers"] = set(re.findall(r"\b(?:ROUTED|NEW)\s+(M\d+)\b", text))
     return design
 
@@ -138,7 +188,7 @@ def check_macros(checker, settings, design, sizes):
 
     for name, (_, status, x, y, orientation) in sorted(macros.items()):
         shown = ORIENTATIONS.get(orientation, orientation)
-        checker.item(f"macro {unescape(name)}", orientation in ALLOWED_ORIENTATIONS and status in ("FIXED", "FIRM", "PLACED"),
+        checker.item(f"macro {unescape(name)}", orientation in PARTITION_ORIENTATIONS and status in ("FIXED", "FIRM", "PLACED"),
                      f"{shown} at ({x / dbu:.3f}, {y / dbu:.3f}), {status}")
 
     # Mirrored macros face an upright one across a channel of one bank
@@ -191,7 +241,7 @@ def check_pins(checker, settings, design):
     misplaced = []
     counts = {"north": 0, "south": 0}
     for name, (layer, box) in design["pins"].items():
-        if name in ("VDD", "VSS"):
+        if name in SUPPLY_PINS:
             continue
         plain = unescape(name)
         if any(fnmatch.fnmatchcase(plain, pattern) for pattern in north):
@@ -226,43 +276,56 @@ def check_pins(checker, settings, design):
                  f"largest offset {worst:.2f} um, column {column / design['dbu']:.2f} um")
 
 
-def check_layers(checker, settings, design):
+def check_layers(checker, settings, design, limit):
     used = {settings["min_routing_layer"], settings["max_routing_layer"], settings["min_clock_layer"]}
-    used |= {layer for layer, _ in design["pins"].values() if layer}
+    used |= set().union(*design["pin_layers"].values())
     used |= design["layers"]
     highest = max(layer_number(layer) for layer in used)
-    checker.item("routing layers", highest <= LAYER_LIMIT,
-                 f"{', '.join(sorted(used))} used, M1 to M{LAYER_LIMIT} allowed")
+    checker.item("routing layers", highest <= limit,
+                 f"{', '.join(sorted(used))} used, M1 to M{limit} allowed")
 
 
-def check_chains(checker, settings, design, report_path):
-    chains = int(settings["scan_chains"])
-    limit = int(settings["scan_max_length"])
-    components = design["components"]
+def connections_by_instance(design):
     pins_of = {}
     for net, connections in design["nets"].items():
         for instance, pin in connections:
             pins_of.setdefault(instance, {})[pin] = net
+    return pins_of
 
-    def through_buffers(net, depth=0):
-        nets = [net]
-        for instance, pin in design["nets"].get(net, []):
-            master = components.get(instance, ("",))[0]
-            if pin == "A" and master.startswith(("BUF", "HB")) and depth < 8:
-                nets += through_buffers(pins_of[instance].get("Y"), depth + 1)
-        return nets
 
-    def next_flops(net, depth=0):
-        found = []
-        for instance, pin in design["nets"].get(net, []):
-            if instance == "PIN":
-                continue
-            master = components.get(instance, ("",))[0]
-            if pin == "SI" and master.startswith("SDFH"):
-                found.append(instance)
-            elif pin == "A" and master.startswith(("BUF", "HB")) and depth < 8:
-                found += next_flops(pins_of[instance].get("Y"), depth + 1)
-        return found
+def is_buffer(design, instance):
+    return design["components"].get(instance, ("",))[0].startswith(("BUF", "HB"))
+
+
+def through_buffers(design, pins_of, net, depth=0):
+    nets = [net]
+    for instance, pin in design["nets"].get(net, []):
+        if pin == "A" and is_buffer(design, instance) and depth < BUFFER_DEPTH:
+            nets += through_buffers(design, pins_of, pins_of[instance].get("Y"), depth + 1)
+    return nets
+
+
+def next_flops(design, pins_of, net, depth=0):
+    found = []
+    for instance, pin in design["nets"].get(net, []):
+        if instance == "PIN":
+            continue
+        master = design["components"].get(instance, ("",))[0]
+        if pin == "SI" and master.startswith("SDFH"):
+            found.append(instance)
+        elif pin == "A" and is_buffer(design, instance) and depth < BUFFER_DEPTH:
+            found += next_flops(design, pins_of, pins_of[instance].get("Y"), depth + 1)
+    return found
+
+
+def port_net(design, port):
+    return design["port_nets"].get(port)
+
+
+def check_chains(checker, settings, design, report_path, limit):
+    chains = int(settings["scan_chains"])
+    components = design["components"]
+    pins_of = connections_by_instance(design)
 
     flops = {name for name, entry in components.items() if entry[0].startswith("SDFH")}
     unswapped = [name for name, entry in components.items() if entry[0].startswith("DFF")]
@@ -273,11 +336,10 @@ def check_chains(checker, settings, design, report_path):
     lengths = []
     broken = []
     for chain in range(chains):
-        net = next((name for name, connections in design["nets"].items()
-                    if ("PIN", f"scan_in[{chain}]") in connections), None)
+        net = port_net(design, f"scan_in[{chain}]")
         length = 0
         while net is not None:
-            following = next_flops(net)
+            following = next_flops(design, pins_of, net)
             if not following:
                 break
             if len(following) > 1 or following[0] in seen:
@@ -287,7 +349,7 @@ def check_chains(checker, settings, design, report_path):
             length += 1
             net = pins_of[following[0]].get("QN")
         ends = net is not None and any(("PIN", f"scan_out[{chain}]") in design["nets"].get(reached, [])
-                                       for reached in through_buffers(net))
+                                       for reached in through_buffers(design, pins_of, net))
         if not ends:
             broken.append(f"chain {chain} does not reach scan_out[{chain}]")
         lengths.append(length)
@@ -301,33 +363,45 @@ def check_chains(checker, settings, design, report_path):
     checker.item("chain report agrees", reported == lengths, f"report {len(reported)} chains")
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True, type=pathlib.Path)
-    parser.add_argument("--report", required=True, type=pathlib.Path, help="floorplan report of the flow")
-    parser.add_argument("--chains", required=True, type=pathlib.Path, help="scan chain report of the flow")
-    parser.add_argument("--lef", required=True, nargs="+")
-    parser.add_argument("--def", dest="def_file", required=True, type=pathlib.Path)
-    options = parser.parse_args()
-
-    for path in (options.settings, options.report, options.chains, options.def_file):
-        if not path.is_file():
-            sys.exit(f"FAIL {path} does not exist")
-
-    print(f"check_floorplan: reading {options.def_file}", flush=True)
-    settings = read_settings(options.settings)
-    report = read_report(options.report)
-    sizes = read_lef_sizes(options.lef)
-    design = read_def(options.def_file)
-
-    checker = Checker()
+def check_partition(checker, settings, report, design, sizes, chain_report):
     check_utilization(checker, settings, report, design, sizes)
     check_macros(checker, settings, design, sizes)
     check_keepouts(checker, settings, design, sizes)
     check_rows(checker, design)
     check_pins(checker, settings, design)
-    check_layers(checker, settings, design)
-    check_chains(checker, settings, design, options.chains)
+    check_layers(checker, settings, design, PARTITION_LAYER_LIMIT)
+    check_chains(checker, settings, design, chain_report, int(settings["scan_max_length"]))
+
+
+LEVELS = {"lds_bank_group": check_partition}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True, choices=sorted(LEVELS))
+    parser.add_argument("--settings", required=True, type=pathlib.Path)
+    parser.add_argument("--report", required=True, type=pathlib.Path, help="floorplan report of the flow")
+    parser.add_argument("--chains", required=True, type=pathlib.Path, help="scan chain report of the flow")
+    parser.add_argument("--lef", required=True, nargs="+", type=pathlib.Path)
+    parser.add_argument("--def", dest="def_file", required=True, type=pathlib.Path)
+    options = parser.parse_args()
+
+    for path in (options.settings, options.report, options.chains, options.def_file, *options.lef):
+        if not path.is_file():
+            sys.exit(f"FAIL {path} does not exist")
+
+    print(f"check_floorplan: reading {options.def_file} against the targets of {options.level}", flush=True)
+    checker = Checker()
+    try:
+        settings = read_settings(options.settings)
+        report = read_report(options.report)
+        sizes = read_lef_sizes(options.lef)
+        design = read_def(options.def_file)
+        if design["name"] != options.level:
+            raise Unreadable(f"the DEF holds {design['name']}, not {options.level}")
+        LEVELS[options.level](checker, settings, report, design, sizes, options.chains)
+    except Unreadable as error:
+        sys.exit(f"FAIL check_floorplan: {error}")
 
     if checker.failures:
         print(f"check_floorplan: {checker.failures} items failed")
