@@ -169,12 +169,14 @@ doc/images/%_routed.png: $(BUILD)/%/final.def
 	convert $(BUILD)/$*/routed.png -colors 16 $@
 	@ls -l $@
 
-# Checks of the placed partition
+# Floorplan and scan targets of a placed level. The top reads the
+# partition's LEF for the size of its instances.
+FLOORPLAN_LEFS_taurage_lds = $(PARTITION_LEF)
 check-floorplan: check-floorplan-$(PARTITION)
 check-floorplan-%: $(BUILD)/%/placed.odb
 	$(PYTHON) scripts/check_floorplan.py --level $* --settings flow/$*/settings.tcl \
 		--report $(BUILD)/$*/floorplan.rpt --chains $(BUILD)/$*/scan_chains.rpt \
-		--lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --def $(BUILD)/$*/placed.def
+		--lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(FLOORPLAN_LEFS_$*) --def $(BUILD)/$*/placed.def
 
 # Early sign-off of the placed partition's constraints and taps
 early: early-$(PARTITION)

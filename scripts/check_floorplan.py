@@ -10,13 +10,30 @@ import sys
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
                 "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 SUPPLY_PINS = ("VDD", "VSS")
-BUFFER_DEPTH = 8
+# Chains are followed through buffers up to this depth, which only guards
+# against a loop. The top's scan wires to the partitions pass up to 16
+# repeaters after placement.
+BUFFER_DEPTH = 64
 
 # Partition targets
 PARTITION_ORIENTATIONS = ("N", "FN")
 PARTITION_LAYER_LIMIT = 6
 SHORTEST_ROW_UM = 14.0
 UTILIZATION_TOLERANCE = 0.01
+
+# Top targets, from the Taurage-LDS specification. Floorplan, Top: a 2:1
+# outline with every port and clk on the west edge, two rows of four
+# partitions with channels of at most 12 um between neighbours, the south row
+# in R0 and the north row in MX. Cells and layers: routing on M1 to M7, port
+# pins on M4 and M6. Test: chains of at most 400 flops within their level.
+TOP_OUTLINE_RATIO = 2.0
+TOP_PARTITION_ROWS = 2
+TOP_PARTITIONS = 8
+TOP_CHANNEL_LIMIT_UM = 12.0
+TOP_ROW_ORIENTATIONS = {"south": "N", "north": "FS"}
+TOP_PORT_LAYERS = ("M4", "M6")
+TOP_LAYER_LIMIT = 7
+TOP_CHAIN_LIMIT = 400
 
 
 class Unreadable(Exception):
@@ -29,7 +46,7 @@ class Table(dict):
         self.source = source
 
     def __missing__(self, key):
-        raise Unreadable(f"{self.source} has no {key}")
+        raise Unreadable(f"no {key} in {self.source}")
 
 
 def read_settings(path):
@@ -59,7 +76,7 @@ def read_lef_sizes(paths):
         name = None
         for line in pathlib.Path(path).read_text().splitlines():
             words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
+            if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
                 name = words[1]
             elif name and len(words) >= 4 and words[0] == "SIZE":
                 sizes[name] = (float(words[1]), float(words[3]))
@@ -104,9 +121,11 @@ def read_def(path):
     design["die"] = tuple(int(value) for value in die.groups())
 
     design["rows"] = []
-    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
-        x, y, count, _, step, _ = (int(value) for value in match.groups())
+    design["row_sites"] = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count, _, step, _ = (int(value) for value in match.groups()[1:])
         design["rows"].append((x, y, count * step))
+        design["row_sites"].append(match[1])
     if not design["rows"]:
         raise Unreadable("no ROW statements")
 
@@ -373,7 +392,159 @@ def check_partition(checker, settings, report, design, sizes, chain_report):
     check_chains(checker, settings, design, chain_report, int(settings["scan_max_length"]))
 
 
-LEVELS = {"lds_bank_group": check_partition}
+def check_outline(checker, settings, design):
+    dbu = design["dbu"]
+    west, south, east, north = design["die"]
+    width = (east - west) / dbu
+    height = (north - south) / dbu
+    planned = (float(settings["die_width"]), float(settings["die_height"]))
+    passed = (abs(width - TOP_OUTLINE_RATIO * height) <= 1 / dbu
+              and abs(width - planned[0]) <= 1 / dbu and abs(height - planned[1]) <= 1 / dbu)
+    checker.item("outline", passed,
+                 f"{width:.3f} x {height:.3f} um, ratio {width / height:.4f} against {TOP_OUTLINE_RATIO:.0f}:1, "
+                 f"settings {planned[0]:.3f} x {planned[1]:.3f} um")
+
+
+def check_partition_rows(checker, settings, design, sizes):
+    master = settings["partition_master"]
+    width = sizes[master][0]
+    dbu = design["dbu"]
+    partitions = {name: entry for name, entry in design["components"].items() if entry[0] == master}
+    columns = int(settings["partition_columns"])
+    by_y = {}
+    for name, (_, _, x, y, _) in partitions.items():
+        by_y.setdefault(y, []).append(name)
+    rows = [sorted(by_y[y], key=lambda name: partitions[name][2]) for y in sorted(by_y)]
+    labels = ["south"] + ["middle"] * (len(rows) - 2) + ["north"] if len(rows) > 1 else ["south"] * len(rows)
+    shaped = (len(partitions) == TOP_PARTITIONS == columns * TOP_PARTITION_ROWS
+              and [len(names) for names in rows] == [columns] * TOP_PARTITION_ROWS)
+    checker.item("partition rows", shaped,
+                 f"{len(partitions)} of {master}, " +
+                 ", ".join(f"{len(names)} at y {partitions[names[0]][3] / dbu:.3f}" for names in rows))
+
+    # Check each row's orientation
+    for label, names in zip(labels, rows):
+        for name in names:
+            _, status, x, y, orientation = partitions[name]
+            expected = TOP_ROW_ORIENTATIONS.get(label)
+            checker.item(f"partition {unescape(name)}", orientation == expected and status in ("FIXED", "FIRM", "PLACED"),
+                         f"{ORIENTATIONS.get(orientation, orientation)} ({orientation}) in the {label} row "
+                         f"at ({x / dbu:.3f}, {y / dbu:.3f}), {status}")
+
+    # Measure the channels between neighbours in a row
+    channels = []
+    for label, names in zip(labels, rows):
+        gaps = [(partitions[east][2] - partitions[west][2]) / dbu - width for west, east in zip(names, names[1:])]
+        channels.append((label, gaps))
+    widths = [gap for _, gaps in channels for gap in gaps]
+    checker.item("channels between partitions", widths and all(0 < gap <= TOP_CHANNEL_LIMIT_UM for gap in widths),
+                 "; ".join(f"{label} " + ", ".join(f"{gap:.3f}" for gap in gaps) for label, gaps in channels) +
+                 f" um, at most {TOP_CHANNEL_LIMIT_UM:.0f} um")
+    return partitions, rows
+
+
+def check_partition_keepouts(checker, settings, design, sizes, partitions, rows):
+    dbu = design["dbu"]
+    keepout = float(settings["pin_keepout"]) * dbu
+    width, height = (size * dbu for size in sizes[settings["partition_master"]])
+    zones = []
+    for names in rows:
+        corners = [partitions[name][2:4] for name in names]
+        for x, y in corners:
+            zones.append((x, y - keepout, x + width, y + height + keepout))
+        for (x, y), (x_east, _) in zip(corners, corners[1:]):
+            zones.append((x + width, y - keepout, x_east, y + height + keepout))
+
+    def intrudes(left, bottom, right, top):
+        return any(left < zone[2] and right > zone[0] and bottom < zone[3] and top > zone[1] for zone in zones)
+
+    cells = []
+    for name, (cell, _, x, y, _) in design["components"].items():
+        if name in partitions:
+            continue
+        if intrudes(x, y, x + sizes[cell][0] * dbu, y + sizes[cell][1] * dbu):
+            cells.append(unescape(name))
+    lines = [(x / dbu, y / dbu) for (x, y, length), site in zip(design["rows"], design["row_sites"])
+             if intrudes(x, y, x + length, y + sizes[site][1] * dbu)]
+    checker.item("partition keep-outs", not cells and not lines,
+                 f"{len(cells)} cells and {len(lines)} rows in a channel or within {settings['pin_keepout']} um "
+                 f"of a partition's north or south edge" +
+                 (f", first cell {cells[0]}" if cells else "") +
+                 (f", first row at ({lines[0][0]:.3f}, {lines[0][1]:.3f})" if lines else ""))
+
+
+def check_west_edge(checker, settings, design):
+    dbu = design["dbu"]
+    west, south, _, north = design["die"]
+    layers = set(settings["pin_layers"])
+    allowed = layers if layers <= set(TOP_PORT_LAYERS) else set()
+    placed = 0
+    misplaced = []
+    for name, (layer, box) in design["pins"].items():
+        if name in SUPPLY_PINS:
+            continue
+        if box is None or box[0] != west or box[1] < south or box[3] > north or layer not in allowed:
+            misplaced.append(f"{unescape(name)} on {layer} at {box}")
+        else:
+            placed += 1
+    detail = f"{placed} of {placed + len(misplaced)} at x {west / dbu:.3f} um on {', '.join(sorted(layers))}"
+    if not allowed:
+        detail += f"; the settings' pin layers are not within {', '.join(TOP_PORT_LAYERS)}"
+    checker.item("ports on the west edge", placed and not misplaced,
+                 detail + (f"; {misplaced[:3]}" if misplaced else ""))
+
+    layer, box = design["pins"].get("clk", (None, None))
+    on_edge = box is not None and box[0] == west and layer in allowed
+    checker.item("clk on the west edge", on_edge,
+                 f"{layer} at ({box[0] / dbu:.3f}, {(box[1] + box[3]) / 2 / dbu:.3f})" if box else "no clk pin placed")
+
+
+def check_partition_chains(checker, settings, design, partitions):
+    first = int(settings["scan_chains"])
+    pins_of = connections_by_instance(design)
+    ports = sorted(int(match[1]) for match in (re.fullmatch(r"scan_in\[(\d+)\]", name) for name in design["pins"])
+                   if match and int(match[1]) >= first)
+    reached = {}
+    broken = []
+    for chain in ports:
+        net = port_net(design, f"scan_in[{chain}]")
+        entries = [(instance, unescape(pin)) for reached_net in through_buffers(design, pins_of, net)
+                   for instance, pin in design["nets"].get(reached_net, []) if instance in partitions]
+        if len(entries) != 1 or not entries[0][1].startswith("scan_in[") or next_flops(design, pins_of, net):
+            broken.append(f"scan_in[{chain}] reaches {len(entries)} partition pins")
+            continue
+        instance, pin = entries[0]
+        outputs = {unescape(name): wire for name, wire in pins_of[instance].items()}
+        back = outputs.get(pin.replace("scan_in", "scan_out"))
+        returns = back is not None and not next_flops(design, pins_of, back) and any(
+            ("PIN", f"scan_out[{chain}]") in design["nets"].get(reached_net, [])
+            for reached_net in through_buffers(design, pins_of, back))
+        if not returns:
+            broken.append(f"{unescape(instance)} {pin.replace('scan_in', 'scan_out')} does not reach scan_out[{chain}]")
+            continue
+        reached.setdefault(instance, []).append(chain)
+    counts = sorted({len(chains) for chains in reached.values()})
+    checker.item("partition chains pass the top", ports and not broken and set(reached) == set(partitions) and len(counts) == 1,
+                 f"scan ports {ports[0] if ports else '-'} to {ports[-1] if ports else '-'} reach {len(reached)} partitions, "
+                 f"{' or '.join(str(count) for count in counts)} chains each, no top flop between" +
+                 (f"; {broken[:3]}" if broken else ""))
+
+
+def check_top(checker, settings, report, design, sizes, chain_report):
+    print(f"NOTE top cells at the floorplan: {report['utilization']} of the core beside the partitions, "
+          f"{report['strip_utilization']} of the strip; no target at the top", flush=True)
+    check_outline(checker, settings, design)
+    partitions, rows = check_partition_rows(checker, settings, design, sizes)
+    check_partition_keepouts(checker, settings, design, sizes, partitions, rows)
+    check_west_edge(checker, settings, design)
+    check_layers(checker, settings, design, TOP_LAYER_LIMIT)
+    checker.item("chain limit of the flow", int(settings["scan_max_length"]) <= TOP_CHAIN_LIMIT,
+                 f"scan_max_length {settings['scan_max_length']}, at most {TOP_CHAIN_LIMIT}")
+    check_chains(checker, settings, design, chain_report, TOP_CHAIN_LIMIT)
+    check_partition_chains(checker, settings, design, partitions)
+
+
+LEVELS = {"lds_bank_group": check_partition, "taurage_lds": check_top}
 
 
 def main():
