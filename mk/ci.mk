@@ -34,8 +34,9 @@ LANES = $(PYTHON) scripts/run_lanes.py
 #   layout     the partition's flow, and then two lanes:
 #              partition  its slack gate, routing checks, equivalence and
 #                         early sign-off
-#              top        its flow and slack gate, and then its routing
-#                         checks, equivalence and early sign-off side by side
+#              top        its flow, floorplan check and slack gate, and then
+#                         its routing checks, equivalence and early sign-off
+#                         side by side
 # The first lane that fails stops the others. Threads: six for the flow,
 # CI_FUNCTION_JOBS for the function checks, CI_SIGNOFF_JOBS and four for the
 # partition's checks, CI_TOP_SIGNOFF_JOBS and four for the top's.
@@ -64,6 +65,7 @@ ci-partition:
 ci-top:
 	@$(if $(filter yes,$(CI_TOP_ROUTE)),,echo "== the top's routing is not run (CI_TOP_ROUTE=$(CI_TOP_ROUTE)): taurage_lds stops at placement")
 	$(MAKE) --no-print-directory $(CI_TOP_TARGETS)
+	$(MAKE) --no-print-directory check-floorplan-taurage_lds
 	$(PYTHON) scripts/check_slack.py --level taurage_lds --stage $(CI_TOP_STAGE) --checks $(CI_TOP_CHECKS) \
 		--report $(BUILD)/taurage_lds/$(CI_TOP_STAGE)_wns.rpt
 	@$(LANES) --logs $(CI_LOGS)/top \
