@@ -93,8 +93,9 @@ is reviewed the same way and added here.
        about 133 ps, and broadcast hold to the near partitions fails at FF.
      - medium
      - 350 ps is the budget to the partition clock pins. The top's own
-       registers are balanced to the partition registers, near 600 ps, and
-       cross-level budgets carry 55 ps for unshared-branch derate.
+       registers are balanced to the partition registers, on a budget of
+       600 ps, and cross-level budgets carry 55 ps for unshared-branch
+       derate.
      - clock tree run of the top and flat timing across the levels, runs/
    * - 1.9
      - The two return channels lie along opposite die edges. The worst return
@@ -163,12 +164,13 @@ is reviewed the same way and added here.
      - testbench runs permute and config
    * - 3.1
      - ``req_ready`` is its register ANDed with the ``rst_n`` pin. Both
-       ports are budgeted from the mean clock arrival of the top's
-       registers, about 575 ps, with zero minimum delays. With 5% OCV on
-       each side the path must be slower than hold and faster than setup
-       allows, and the two limits lie about 8 ps apart at SS. At FF, hold
-       needs more delay than SS setup allows (top-route-01 to 03: setup
-       -11.9 ps and hold -13.6 ps with the buffer that hold repair added).
+       ports are budgeted from the mean clock arrival over the top's
+       registers, with zero minimum delays. With 5% OCV on each side the
+       path must be slower than hold and faster than setup allows, and on
+       the tree of top-congestion-02 the two limits lie about 8 ps apart
+       at SS. At FF, hold needs more delay than SS setup allows
+       (top-route-01 to 03: setup -11.9 ps and hold -13.6 ps with the
+       buffer that hold repair added).
      - high
      - ``req_ready`` comes from its register alone. The ``rst_n`` pin
        blocks acceptance at the request registers' clock gate and clears the

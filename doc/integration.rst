@@ -29,15 +29,18 @@ Clock
    * - Uncertainty assumed inside the block
      - setup 3% of the period, hold 8 ps
    * - Insertion delay from ``clk`` to any flop or macro
-     - at most 650 ps at the slow corner, about 600 ps at the registers
+     - at most 650 ps at the slow corner
+   * - Reference of the port budgets, the mean clock arrival over the top
+       level's registers
+     - 507.8 ps after ``clk`` at SS and 307.7 ps at FF (``top-route-24``)
 
 The block has no other clock and generates none. Its clock gates are inside
 it, and ``clk`` must run without interruption during reset.
 
-The port budgets below are measured from the clock edge as it arrives at the
-block's own registers, about 600 ps after ``clk``. Balance your tree so that
-the registers that drive and capture the block's ports see the clock at that
-same point.
+The port budgets below count from the clock edge at that mean arrival, as
+the functional constraints define it. Balance your tree so that the
+registers that drive and capture the block's ports see the clock at that
+latency at each corner.
 
 Reset
 =====

@@ -347,7 +347,7 @@ register file.
    * - Partition sinks from the top pin
      - 600 ps
    * - Top's own sinks, balanced to the partition sinks
-     - about 600 ps
+     - 600 ps
    * - Reserve under the 650 ps limit
      - 50 ps
 
@@ -486,8 +486,10 @@ Port budgets
 
 The external budgets are the same in picoseconds in both revisions: 430 ps for
 ``req_``, 475 ps for ``ret_`` and 380 ps for ``bar_``, ``rst_n`` and the other
-functional ports. The chip integration notes give them as external delays. At
-1.05 GHz the internal share of each port path shrinks by 38 ps.
+functional ports. The constraints count them from the mean clock arrival over
+the top's registers, and the chip integration notes give them as external
+delays with the latency of that reference. At 1.05 GHz the internal share of
+each port path shrinks by 38 ps.
 
 Power
 =====
@@ -556,8 +558,9 @@ request handshake directly, at the clock gate of the request registers and
 at the ready register's input, so that no transfer is taken at an edge where
 it is low. ``req_ready`` itself is a register output. A combinational path
 from ``rst_n`` to ``req_ready`` would have to fit between the hold and setup
-limits that the port budgets leave it, which lie about 8 ps apart at SS once
-5% OCV is applied to some 575 ps of clock tree on each side.
+limits that the port budgets leave it, which 5% OCV on the clock latency of
+the budgets' reference, taken on each side, pushes close together (see the
+design review, case 3.1).
 
 .. list-table:: Minimum reset length
    :header-rows: 1
