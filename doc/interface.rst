@@ -41,8 +41,9 @@ one.
    * - ``req_ready``
      - out
      - 1
-     - The LDS takes the offered transfer at this edge. Low whenever
-       ``rst_n`` is low.
+     - The LDS takes the offered transfer at this edge. Low from the cycle
+       after the first edge at which ``rst_n`` is sampled low until the
+       reset ends (see `Reset`_).
    * - ``req_op``
      - in
      - 6
@@ -428,10 +429,10 @@ the next request's first pass in the cycle after the previous request's last
 pass. Conflict-free requests offered back to back are therefore accepted at
 every edge, and conflict-free dword loads return 128 bytes per cycle (4 bytes
 per bank per cycle at either ``BANKS`` value). A 64-lane wavefront is sent as
-two requests and takes two cycles. The credit loop, from a pass launch to the
-returned credit becoming usable again, is about 9 cycles plus the receiver's
-own delay. A receiver that returns each credit in the cycle after it samples
-the transfer keeps the LDS at full rate.
+two requests and takes two cycles. A credit returned at edge r can launch a
+pass at edge r + 2, whose transfer is sampled at edge r + 8. A receiver that
+returns each credit in the cycle after it samples the transfer keeps the LDS
+at full rate.
 
 Conflict scan
 =============
@@ -510,10 +511,9 @@ bank for stores and atomics, and at least one.
 At ``BANKS`` = 16 the same rule applies with the 16-bank mapping, and a
 unit-stride dword load takes two passes.
 
-Hazards can hold a bank back for a cycle or two while other banks go on. The
-lanes that a request serves, the values they see and ``ret_last`` are fixed
-by the rules of this document, but the split of lanes into transfers, and so
-the number of transfers, is free wherever a hazard applies.
+Hazards can hold a bank back for a cycle or two while other banks go on. A
+lane held back by a hazard becomes eligible in the first cycle that the
+tables allow, and the rule above then fixes every pass and transfer.
 
 Bank hazards
 ============
@@ -719,7 +719,7 @@ Configuration
 An ``OP_CONFIG`` transfer writes the slot table entry of ``req_slot``. Each
 field is written only when its lane is set in ``req_mask``. The other lanes,
 the unused data bits, ``req_addr`` and ``req_tag`` are ignored, and no
-transfer returns.
+transfer returns. A configuration takes no pass and no cycle of the scan.
 
 .. list-table:: Slot table, per slot
    :header-rows: 1
@@ -857,7 +857,8 @@ pin, and reaches the partitions through two further register stages. The
 design has one clock and no crossing for the reset to cover.
 
 Hold ``rst_n`` low for at least 16 consecutive edges. A shorter reset is
-not supported. ``scan_en`` must be 0 during a functional reset.
+not supported. The reset ends at the first edge at which ``rst_n`` is
+sampled high. ``scan_en`` must be 0 during a functional reset.
 
 .. list-table:: State through a reset
    :header-rows: 1
@@ -875,9 +876,10 @@ not supported. ``scan_en`` must be 0 during a functional reset.
    * - Slot table (base, limit, wave count) and arrival counts
      - 0.
    * - Memory
-     - Kept, except that a dword addressed by a store or atomic accepted
-       before the reset may or may not hold its result. Treat such a dword
-       as unknown until it is written again.
+     - Kept, except that a dword addressed by a store or atomic whose last
+       transfer the receiver had not sampled before the reset may or may
+       not hold its result. Treat such a dword as unknown until it is
+       written again.
    * - Comparand register
      - Not defined.
 
@@ -1017,7 +1019,7 @@ in every other case and in every cycle without such a pass, so that the top
 can OR the eight slices. A comparand pass loads comparand i with lane i's
 ``pass_data`` for every served lane, in every partition. An
 ``OP_ATOMIC_CMPSWAP`` granted lane L uses comparand L of its own partition.
-Reserved, configuration and empty passes touch nothing.
+Reserved and empty passes touch nothing.
 
 The partition registers its ``rst_n`` pin before it resets anything, so its
 logic is in reset from the edge after ``rst_n`` is sampled low until the edge

@@ -572,14 +572,16 @@ design review, case 3.1).
      - 1
    * - Two stages to the partitions
      - 2
+   * - The partition's own reset register
+     - 1
    * - Pipeline from the request registers to the return registers (edges 0
        to 7), each stage held until the one before it is held
      - 8
    * - Needed
-     - 11
+     - 12
    * - Margin for one more reset stage at either level, should the reset
        fan-out need it at 1.05 GHz
-     - 5
+     - 4
    * - Minimum reset length
      - 16
 
