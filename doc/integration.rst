@@ -32,7 +32,10 @@ Clock
      - at most 650 ps at the slow corner
    * - Reference of the port budgets, the mean clock arrival over the top
        level's registers
-     - 507.8 ps after ``clk`` at SS and 307.7 ps at FF (``top-route-24``)
+     - 476.8 ps after ``clk`` at SS and 303.2 ps at FF, midway between
+       the early and late arrival at the reference register (444.4 to
+       509.2 ps at SS, 284.3 to 322.2 ps at FF), read in the flow on
+       ``top-route-24``
 
 The block has no other clock and generates none. Its clock gates are inside
 it, and ``clk`` must run without interruption during reset.
