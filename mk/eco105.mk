@@ -97,6 +97,25 @@ $(ECO105_TOP)/final.gds: $(ECO105_TOP)/final.def $(ECO105_BUILD)/final.gds $(ECO
 .PHONY: eco105-taurage_lds eco105-equivalence-taurage_lds
 eco105-taurage_lds: $(ECO105_TOP)/final.gds
 
+# Views of the revision's top for chip integration: a LEF, and Liberty
+# written from the patched constraints in one session for each corner, with
+# the partitions timed by the revision's partition views of that corner
+ECO105_TOP_VIEWS = $(ECO105_TOP)/taurage_lds.lef \
+	$(foreach corner,$(ECO105_CORNERS),$(ECO105_TOP)/taurage_lds_$(corner).lib)
+
+$(ECO105_TOP)/abstract.stamp: $(ECO105_TOP)/final.odb $(ECO105_TOP)/taurage_lds.func.sdc $(ECO105_VIEWS) FORCE
+	@$(STAMP) $@ $< $(ECO105_TOP)/taurage_lds.func.sdc $(ECO105_VIEWS) flow/taurage_lds/eco105_abstract.tcl \
+		flow/common/abstract.tcl $(TOP_FLOW) $(PLATFORM_VALUES) \
+		--value "fast_libs=$(FAST_LIBS)" --value "typical_libs=$(TYPICAL_LIBS)"
+
+$(ECO105_TOP_VIEWS) &: $(ECO105_TOP)/abstract.stamp
+	@echo "== 1.05 GHz abstract of taurage_lds"
+	@$(foreach corner,$(ECO105_CORNERS),CORNER=$(corner) PARTITION_LEF=$(ECO105_BUILD)/lds_bank_group.lef \
+		$(call layout,taurage_lds,eco105_abstract,$(@D),_$(corner)) &&) true
+
+.PHONY: eco105-abstract-taurage_lds
+eco105-abstract-taurage_lds: $(ECO105_TOP_VIEWS)
+
 SIGNOFF_REVISIONS += taurage_lds.eco105
 FINAL_TARGETS_taurage_lds.eco105 = eco105-taurage_lds
 
