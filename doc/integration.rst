@@ -187,21 +187,26 @@ while ``scan_en`` is high.
 Hand-off views
 ==============
 
-``make handoff`` builds each level to its final layout, with each level's
-abstract, and then copies what you need into ``build/handoff``. It fails, and
-names every file that is missing, if any view of either level could not be
-built. ``make signoff`` builds the same views from a clean checkout and runs
-the sign-off of both levels, so run it first when you need views that are
-signed off.
+Both revisions are handed over, the 1.01 GHz base and the 1.05 GHz ECO
+revision, each with its own set of views and with the record of its ECO
+rounds in runs/. ``make handoff`` builds each level of both revisions to its
+final layout and abstract, and then copies the views into ``build/handoff``,
+the base's into ``LEVEL/`` and the revision's into ``eco105/LEVEL/``. It
+fails, and names every file that is missing, if any view of either revision
+could not be built. ``make handoff-collect`` copies the views as they stand,
+without building. ``make signoff`` builds the same views from a clean
+checkout and runs the sign-off of both levels of both revisions, so run it
+first when you need views that are signed off.
 
-.. list-table:: Hand-off contents
+.. list-table:: Hand-off contents of each revision
    :header-rows: 1
    :widths: 30 70
 
    * - File
      - Contents
    * - ``LEVEL/LEVEL.gds``
-     - Final layout. The top's GDS contains the partitions and the macros.
+     - Final layout. The top's GDS contains the partitions of the same
+       revision and the macros.
    * - ``LEVEL/LEVEL.lef``
      - Abstract with pins, supply pins and obstructions.
    * - ``LEVEL/LEVEL_slow.lib``, ``_fast.lib``, ``_typical.lib``
@@ -219,18 +224,22 @@ signed off.
      - Kind, size and SHA-256 of each file above.
    * - ``README.rst``
      - The design summary, status and targets table of the repository's
-       README.
+       README. In ``eco105/`` its title names the 1.05 GHz ECO revision, and
+       it adds the README's closed and open items on that revision, which
+       give each level's sign-off state.
 
 LEVEL is ``taurage_lds`` for the block and ``lds_bank_group`` for the
-partition. The partition's views are those that the top reads, and are
-handed over with the top's. The block's own LEF and Liberty come from the
-top's abstract stage (``make abstract-taurage_lds``), which times the routed
-top one corner a session with the partitions by their views of that corner,
-from the functional constraints without ``set_driving_cell``. The model
-leaves out path exceptions with ``-through`` or ``-to``, so it may be
-tighter than the block. The top's views are of a layout that is not signed
-off (see the README's status).
+partition. The partition's views are those that the top of the same
+revision reads, and are handed over with the top's. The block's own LEF and
+Liberty come from the top's abstract stage (``make abstract-taurage_lds``,
+and ``make eco105-abstract-taurage_lds`` for the revision), which times the
+routed top one corner a session with the partitions by their views of that
+corner, from the functional constraints without ``set_driving_cell``. The
+model leaves out path exceptions with ``-through`` or ``-to``, so it may be
+tighter than the block.
 
-Both revisions are handed over, the 1.01 GHz base and the 1.05 GHz ECO
-revision, each with its own set of views and with the record of its ECO
-rounds in runs/.
+The revision's functional constraints are the base's with the period at
+952 ps and the partition's port budgets at the same share of it. The top's
+port budgets stay in ps. The ECO leaves the shift mode alone, so both
+revisions hand over the same shift constraints. Neither revision of the top
+is signed off (see the README's status).

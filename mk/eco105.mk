@@ -32,10 +32,6 @@ $(ECO105_BUILD)/final.gds: $(ECO105_BUILD)/final.def scripts/merge_gds.py
 .PHONY: eco105-lds_bank_group eco105-equivalence
 eco105-lds_bank_group: $(ECO105_BUILD)/final.gds
 
-# Judge the revision in make signoff, after the 1.01 GHz levels
-SIGNOFF_REVISIONS += lds_bank_group.eco105
-FINAL_TARGETS_lds_bank_group.eco105 = eco105-lds_bank_group
-
 # Prove the ECO netlist equal to the frozen RTL
 eco105-equivalence: $(ECO105_BUILD)/final.v
 	@$(MAKE) --no-print-directory equivalence-lds_bank_group \
@@ -59,6 +55,11 @@ $(ECO105_VIEWS) &: $(ECO105_BUILD)/abstract.stamp
 
 .PHONY: eco105-abstract
 eco105-abstract: $(ECO105_VIEWS)
+
+# Judge the revision in make signoff after the 1.01 GHz levels, and hand it
+# over in a folder of its own
+REVISIONS += lds_bank_group.eco105
+FINAL_TARGETS_lds_bank_group.eco105 = eco105-lds_bank_group eco105-abstract
 
 # Top 1.05 GHz ECO on the top's 1.01 GHz final layout
 ECO105_TOP = $(ECO105_ROOT)/taurage_lds
@@ -116,13 +117,24 @@ $(ECO105_TOP_VIEWS) &: $(ECO105_TOP)/abstract.stamp
 .PHONY: eco105-abstract-taurage_lds
 eco105-abstract-taurage_lds: $(ECO105_TOP_VIEWS)
 
-SIGNOFF_REVISIONS += taurage_lds.eco105
-FINAL_TARGETS_taurage_lds.eco105 = eco105-taurage_lds
+REVISIONS += taurage_lds.eco105
+FINAL_TARGETS_taurage_lds.eco105 = eco105-taurage_lds eco105-abstract-taurage_lds
 
 # Prove the top's ECO netlist equal to the frozen RTL
 eco105-equivalence-taurage_lds: $(ECO105_TOP)/final.v
 	@$(MAKE) --no-print-directory equivalence-taurage_lds \
 		LAST_NETLIST_taurage_lds=$< EQUIV_OUT=$(ECO105_ROOT)/equiv
+
+# Hand-off views of the revision, from its own folders. The shift mode's
+# constraints are the frozen ones, which the revision does not patch.
+HANDOFF_VIEWS_lds_bank_group.eco105 = $(call level_views,lds_bank_group,$(ECO105_BUILD),$(ECO105_BUILD)/final.v, \
+	$(ECO105_BUILD)/lds_bank_group.func.sdc)
+HANDOFF_VIEWS_taurage_lds.eco105 = $(call level_views,taurage_lds,$(ECO105_TOP),$(ECO105_TOP)/final.v, \
+	$(ECO105_TOP)/taurage_lds.func.sdc)
+HANDOFF_DEF_lds_bank_group.eco105 = $(ECO105_BUILD)/final.def
+HANDOFF_DEF_taurage_lds.eco105 = $(ECO105_TOP)/final.def
+HANDOFF_TITLE_eco105 = 1.05 GHz ECO revision
+HANDOFF_MENTION_eco105 = 1.05 GHz
 
 # Flat timing of the revision, its top with each partition copy annotated
 .PHONY: eco105-flat-timing

@@ -48,15 +48,16 @@ def pin_rows(def_file):
 
 
 def collect_level(args):
+    name = f"{args.level}.{args.revision}" if args.revision else args.level
     views = [item.split("=", 1) for item in args.view]
     sources = [Path(path) for _, path in views] + ([args.pins_def] if args.pins_def else [])
     missing = [str(path) for path in sources if not path.is_file()]
     for path in missing:
-        print(f"handoff: {args.level}: missing {path}")
+        print(f"handoff: {name}: missing {path}")
     if missing:
         return 1
 
-    out = args.out / args.level
+    out = args.out / (args.revision or "") / args.level
     shutil.rmtree(out, ignore_errors=True)
     out.mkdir(parents=True)
     manifest = []
@@ -69,7 +70,7 @@ def collect_level(args):
             target = out / f"{args.level}{source.suffix}"
         shutil.copyfile(source, target)
         manifest.append((kind, target))
-        print(f"handoff: {args.level}: {kind} {target.name} from {source}")
+        print(f"handoff: {name}: {kind} {target.name} from {source}")
 
     # Write the pin list
     if args.pins_def:
@@ -81,13 +82,39 @@ def collect_level(args):
                 stream.write(",".join(str(value) for value in row) + "\n")
         sides = sorted({row[4] for row in rows} - {"grid"})
         manifest.append(("pins", pins))
-        print(f"handoff: {args.level}: {len(rows)} pins, signal pins on the {', '.join(sides)} side")
+        print(f"handoff: {name}: {len(rows)} pins, signal pins on the {', '.join(sides)} side")
 
     # Record what was handed over
     with (out / "MANIFEST").open("w") as stream:
         for kind, path in manifest:
             stream.write(f"{kind} {path.name} {path.stat().st_size} {digest(path)}\n")
     return 0
+
+
+def items_naming(lines, phrase):
+    """The list items of a section that name a phrase, each group under the
+    paragraph that introduces its list."""
+    paragraphs = [[]]
+    for line in lines:
+        if line.strip():
+            paragraphs[-1].append(line)
+        elif paragraphs[-1]:
+            paragraphs.append([])
+    kept = []
+    intro = []
+    for paragraph in paragraphs:
+        if not paragraph or not paragraph[0].startswith("* "):
+            intro = paragraph
+            continue
+        items = []
+        for line in paragraph:
+            if line.startswith("* "):
+                items.append([])
+            items[-1].append(line)
+        named = [item for item in items if phrase in " ".join(" ".join(item).split())]
+        if named:
+            kept += intro + [""] + [line for item in named for line in item] + [""]
+    return kept
 
 
 def collect_readme(args):
@@ -110,17 +137,38 @@ def collect_readme(args):
         else:
             opening.append(line)
     kept = [line for line in opening if line is not None]
+
+    # Name the revision in the title
+    if args.title:
+        if len(kept) < 3 or not re.fullmatch(r"=+", kept[0]) or kept[2] != kept[0]:
+            print(f"handoff: {args.readme} has no title to name the revision in")
+            return 1
+        title = f"{kept[1].strip()}, {args.title}"
+        kept[0:3] = ["=" * len(title), title, "=" * len(title)]
+
+    # Take the named sections whole, and from the others the list items that
+    # name the phrase
+    mentions = 0
     for position, start in enumerate(starts):
         end = starts[position + 1] if position + 1 < len(starts) else len(lines)
         if lines[start].strip() in args.section:
             kept += lines[start:end]
+        elif args.mention:
+            items = items_naming(lines[start + 2:end], args.mention)
+            if items:
+                kept += lines[start:start + 2] + [""] + items
+                mentions += 1
     found = [name for name in args.section if name in {lines[start].strip() for start in starts}]
     if len(found) != len(args.section):
         print(f"handoff: {args.readme} lacks sections {sorted(set(args.section) - set(found))}")
         return 1
+    if args.mention and not mentions:
+        print(f"handoff: {args.readme} has no list item that names {args.mention}")
+        return 1
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "README.rst").write_text("\n".join(kept).rstrip() + "\n")
-    print(f"handoff: README.rst with {', '.join(found)}")
+    print(f"handoff: {args.out / 'README.rst'} with {', '.join(found)}"
+          + (f" and the items that name {args.mention}" if args.mention else ""))
     return 0
 
 
@@ -129,6 +177,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     level = commands.add_parser("level", help="copy one level's views and write its pin list")
     level.add_argument("--level", required=True)
+    level.add_argument("--revision", help="later revision, collected into OUT/REVISION/LEVEL")
     level.add_argument("--out", required=True, type=Path)
     level.add_argument("--view", action="append", default=[], help="KIND=PATH")
     level.add_argument("--pins-def", type=Path)
@@ -136,6 +185,8 @@ def main():
     readme.add_argument("--readme", required=True, type=Path)
     readme.add_argument("--out", required=True, type=Path)
     readme.add_argument("--section", action="append", default=[])
+    readme.add_argument("--title", help="revision, added to the title")
+    readme.add_argument("--mention", help="take the list items that name this from the other sections")
     args = parser.parse_args()
     return collect_level(args) if args.command == "level" else collect_readme(args)
 
