@@ -107,3 +107,8 @@ top-eco105-10,2026-12-25,e7c55f6,taurage_lds,eco,-0.0124,-0.020,0.0063,0,0,11766
 top-signoff-08,2026-12-25,7d7dad7,taurage_lds,signoff,0.001955,0.000,0.0065,0,0,,
 top-layout-24,2026-12-25,e7c55f6,taurage_lds,signoff,,,,0,,,
 top-ir-24,2026-12-25,e7c55f6,taurage_lds,signoff,,,,,,,
+bg-signoff-08,2026-12-26,66b58bd,lds_bank_group,signoff,0.020940,0.000,0.0078,0,0,4688,25451
+top-eco105-timing-01,2026-12-26,66b58bd,taurage_lds,signoff,-0.011933,,0.0059,0,,,
+top-eco105-12,2026-12-26,66b58bd+scratch,taurage_lds,eco,-0.0263,-0.062,0.0061,0,0,117673,76881
+top-eco105-13,2026-12-26,66b58bd+scratch,taurage_lds,eco,-0.0207,-0.028,0.0063,0,0,117670,76881
+top-eco105-14,2026-12-26,11a9867,taurage_lds,eco,-0.0349,-0.160,0.0063,0,0,117675,76881
