@@ -112,3 +112,4 @@ top-eco105-timing-01,2026-12-26,66b58bd,taurage_lds,signoff,-0.011933,,0.0059,0,
 top-eco105-12,2026-12-26,66b58bd+scratch,taurage_lds,eco,-0.0263,-0.062,0.0061,0,0,117673,76881
 top-eco105-13,2026-12-26,66b58bd+scratch,taurage_lds,eco,-0.0207,-0.028,0.0063,0,0,117670,76881
 top-eco105-14,2026-12-26,11a9867,taurage_lds,eco,-0.0349,-0.160,0.0063,0,0,117675,76881
+bg-eco105-timing-01,2026-12-26,4112fb5,lds_bank_group,signoff,0.010388,,0.0077,0,,,

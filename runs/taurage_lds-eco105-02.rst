@@ -35,8 +35,14 @@ times the partition's revision at -2.38 ps, on
 SRAM, against +10.4 ps in the partition's own sign-off (``bg-eco105-04``).
 The base view carries 975.93 ps, 14.07 ps under its period, where the
 partition's sign-off reads +20.9 ps, so the abstract session reads 7 to
-13 ps worse than sign-off at both periods. The cause of that gap was not
-found in this run. Both misses stand in ``signoff/pending``.
+13 ps worse than sign-off at both periods. The partition's own 1.05 GHz
+stage reads the same -2.38 ps. A sign-off timing run of the partition's
+revision (``bg-eco105-timing-01``, ``--only parasitics,slack``) reads
++10.5 ps into the same pin, from ``stage_aligned[4]``: its data path from
+clock pin to ``wd_in[29]`` takes 873 ps against 885 ps in the flow's
+worst path, and it credits 12.3 ps of reconvergence pessimism against
+9.0 ps. The gap is thus the flow's extraction and its clock root without
+a driving cell, not one fault. Both misses stand in ``signoff/pending``.
 
 Loads moved ahead of buffer runs
 --------------------------------
